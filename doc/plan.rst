@@ -1,0 +1,199 @@
+Color corrector plan
+====================
+
+The color corrector is the HDR input color corrector of the video switcher chip, which has 16 of them, one per input. It
+takes two R'G'B' pixels per clock (2.1 Gpixel/s at 1.0625 GHz, one 8K60 input with blanking removed), runs them through two
+identical pixel lanes and puts them out a fixed 39 cycles later. A register ring carries all control, the segment tables and
+the 3D lattice. The block is implemented flat, as one level named ``color_corrector``, on ASAP7, with 16 of the kit's
+``fakeram_256x128`` macros for the lattice. The ports, the register map and the ring protocol are in doc/interface.rst.
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ===================== ==============================================================
+Clock      Port       Period                Use
+========== ========== ===================== ==============================================================
+clk        clk        0.941 ns (1.0625 GHz) video pipeline, active parameters and tables, lattice banks
+ring_clk   ring_clk   10 ns                 register ring, shadow registers, lattice loader front end
+========== ========== ===================== ==============================================================
+
+The clocks are asynchronous. Setup uncertainty is 30 ps and hold uncertainty 8 ps on both. Timing is signed off at the
+kit's SS (0.63 V, 100 C), TT and FF corners with 5% OCV.
+
+====== ========== ========== ==========================
+Mode   clk        ring_clk   Case analysis
+====== ========== ========== ==========================
+func   0.941 ns   10 ns      ``scan_en`` = 0
+shift  10 ns      10 ns      ``scan_en`` = 1
+====== ========== ========== ==========================
+
+Both resets are active low and asserted asynchronously. Each is synchronized into its own domain by two flip-flops
+(``reset_sync``), and the logic uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous clear. Only
+control state is reset: valid bits, sidebands, the commit token, state machines, active and shadow parameter registers
+and handshake flags. Datapath registers and the segment tables have no reset. Every reset register is on an ungated clock,
+or its clock gate's enable includes the reset, so that a reset reaches it while its unit is idle.
+
+Pipeline
+--------
+
+Both lanes are one module, ``pixel_lane``, instantiated as ``u_lane0`` (pixel 0) and ``u_lane1`` (pixel 1). Stage *k* is
+the *k*-th register that a beat passes; the beat taken at edge *n* is in stage *k* after edge *n* + *k* - 1.
+
+======================= ======= ========== ===================================================================
+Unit                    Cycles  Stages     Contents
+======================= ======= ========== ===================================================================
+input register          1       1          unpack, valid, start-of-frame, end-of-line, commit token
+range normalization     3       2-4        subtract black level, multiply by range gain in two halves, round
+linearizer              6       5-10       segment select, offset, two multiply-adds
+lift and gain           2       11-12      multiply, round, add
+balance matrix          3       13-15      nine products, sums, round
+gamma                   6       16-21      as the linearizer
+key and secondary       8       22-29      luma and color difference, three windows, key, secondary, blend
+3D-LUT interpolator     8       30-37      bank addresses, macro read, read register, node select, vertex sort,
+                                           weights, products, sum
+output clip             2       38-39      round to code, clip, output register
+total                   39
+======================= ======= ========== ===================================================================
+
+A bypassed unit passes the pixel through its own pipeline registers, so the latency is the same in every configuration.
+Pipeline data registers load through a clock gate enabled by the valid bit of the beat entering them. Valid, sideband and
+token bits move every cycle, so a beat always leaves exactly 39 cycles after it entered.
+
+Arithmetic
+----------
+
+Pixel values between units are signed 16-bit fixed point with 14 fractional bits (1.0 = 16384). Channels are processed
+alike, each with its own parameters. Below, ``>>>`` is an arithmetic right shift (rounding toward minus infinity),
+``sat16(v)`` clamps to [-32768, 32767] and ``clamp(v, a, b)`` to [a, b]. Products and sums are exact; the widths in the RTL
+are wide enough that nothing wraps.
+
+Range normalization, on the 12-bit code ``c`` with black level ``k`` (u12) and range gain ``g`` (u13)::
+
+    n = sat16(((c - k) * g + 512) >>> 10)
+    bypassed: n = 4 * c
+
+With ``k`` = 256 and ``g`` = 4788, narrow-range 12-bit video (white at 3760) maps white to 16384 and keeps footroom and
+headroom as values below 0 and above 16384.
+
+Segment curve (linearizer and gamma), on ``x`` with the ``SEGMENTS`` segments of the channel's curve. Segment *i* holds
+``start`` (s16), ``shift`` (u2), ``base``, ``slope`` and ``curve`` (s16 each)::
+
+    i = the largest i in 1 .. SEGMENTS-1 with x >= start[i], else 0
+    t = x - start[i]
+    u = clamp(t >>> shift[i], -4096, 4095)
+    q = (curve[i] * u) >>> 12
+    r = slope[i] + q
+    y = sat16(base[i] + ((r * u + 2048) >>> 12))
+    bypassed: y = x
+
+With ``f = u / 4096`` the segment gives ``base + slope f + curve f^2``. Segment 0 takes every input below segment 1's start,
+negative values included. The curves that the reference model fits reserve segment 0 for inputs below zero, with zero
+curvature and a slope of zero or more, and start the power curve at segment 1 (start 0), so a sub-black input never comes
+out brighter than black. The evaluator takes the table's starts in its first stage and the other fields in its second.
+
+Lift and gain, primary and secondary alike, with gain ``a`` (u14, 1.0 = 4096) and lift ``b`` (s16)::
+
+    y = sat16(((x * a + 2048) >>> 12) + b)
+    bypassed (primary only): y = x
+
+Balance matrix, with coefficients ``m[o][i]`` (s14, 1.0 = 4096) and output channel ``o``::
+
+    z[o] = sat16((m[o][R] * y[R] + m[o][G] * y[G] + m[o][B] * y[B] + 2048) >>> 12)
+    bypassed: z = y
+
+Key and secondary, on the gamma output ``x`` (all products exact, shifts as written)::
+
+    Y   = (1076 * x[R] + 2777 * x[G] + 243 * x[B] + 2048) >>> 12
+    U   = x[B] - Y
+    V   = x[R] - Y
+    C   = min(max(|U|, |V|) + (min(|U|, |V|) >> 1), 32767)
+    p   = (U * hue_cos + V * hue_sin) >>> 12
+    q   = (V * hue_cos - U * hue_sin) >>> 12
+    e_l = min(Y - luma_lo, luma_hi - Y)
+    e_s = min(C - sat_lo, sat_hi - C)
+    e_h = ((p * hue_width) >>> 12) - |q|
+    w   = clamp((clamp(e, -8192, 8191) * soft) >>> 8, 0, 4096)   for each window, with its own e and soft
+    w   = 4096                                                   for a window whose WINDOW_ENABLE bit is 0
+    key = (((w_l * w_s + 2048) >> 12) * w_h + 2048) >> 12
+    s   = sat16(((x * sec_gain + 2048) >>> 12) + sec_lift)         per channel
+    o   = sat16(x + ((key * (s - x) + 2048) >>> 12))               per channel
+    bypassed: o = x
+
+The luma weights are the BT.2020 ones (0.2627, 0.6780, 0.0593) in units of 1/4096. ``C`` is the usual octagonal estimate of
+the chroma magnitude. The hue window is a cone about the axis (``hue_cos``, ``hue_sin``) in the (U, V) plane whose half-width
+has the tangent ``hue_width``. Each window rises from 0 to 1 over 2^20 / ``soft`` input steps; a ``soft`` below 128 keeps
+the window under full strength, because ``e`` is clamped first.
+
+3D-LUT interpolation, on the key output ``v`` with the lattice enabled::
+
+    vc   = clamp(v, 0, 16383)              per channel
+    idx  = vc >> 10                        0 .. 15
+    f    = vc & 1023
+    sort the channels by f, largest first: f1 >= f2 >= f3 (ties in the order R, G, B)
+    N0   = node (idxR, idxG, idxB)
+    N1   = N0 with the largest-f channel's index increased by one
+    N2   = N1 with the second channel's index increased by one
+    N3   = node (idxR + 1, idxG + 1, idxB + 1)
+    o    = (( 1024 - f1) * N0 + (f1 - f2) * N1 + (f2 - f3) * N2 + f3 * N3 + 128) >> 8   per component
+    disabled: o = v
+
+Node components are unsigned 13-bit values with 1.0 = 4096, so the result is again 1.0 = 16384. Where two fractions are
+equal the weight of the vertex in between is zero, so the tie order does not change the result.
+
+Output clip, with the programmed range ``lo`` and ``hi``::
+
+    c1 = clamp((v + 2) >>> 2, 0, 4095)
+    c2 = clip_range_bypass ? c1 : min(max(c1, lo), hi)
+    c3 = min(max(c2, 16), 4079)
+
+Saturation to 12 bits and the exclusion of the SDI sync codes (0 to 15 and 4080 to 4095) are fixed in hardware; only the
+programmed range can be bypassed, and it resets to the full legal range. With every unit bypassed, each input code leaves
+unchanged, except that codes 0 to 15 leave as 16 and codes 4080 to 4095 as 4079.
+
+Parameter commit
+----------------
+
+Parameters are double buffered. The ring writes shadow registers in the ``ring_clk`` domain. A commit raises a request
+that crosses to ``clk`` through a synchronizer; the shadow registers are frozen from the request until the handshake
+returns to idle, so the core can copy them without further synchronization.
+
+A commit at frame arms the core. The next start-of-frame beat taken at the input while armed carries a commit token down
+the pipeline beside its valid bit. Every active parameter register loads from its shadow when the token enters the stage
+whose logic uses it, and only that stage's logic reads it. The evaluators read their table's starts in their first stage
+and the other fields in their second, so each shared table loads in two parts. A unit's bypass bit, and the lattice
+enable, load at the unit's first stage and travel with the beat to the stage that selects the output. When the token
+leaves the last stage, the core acknowledges. An at-once commit loads every active register in one cycle and is
+acknowledged at once. The core states (idle, armed, loading, done) and the ring side's handling of resets during a
+commit are given in doc/interface.rst, section "Resets".
+
+Each lane keeps its own active copy of the scalar parameters beside its datapath. The six active segment tables are shared
+by both lanes and lie between them.
+
+Lattice memories
+----------------
+
+The lattice has 17 x 17 x 17 = 4,913 nodes of 39 bits. A node (r, g, b) belongs to parity class (r mod 2, g mod 2,
+b mod 2); the eight corners of any lattice cube lie in eight different classes, so each lane holds one bank for each class
+and reads all eight corners in one cycle, of which the tetrahedron uses four. The largest class holds 9 x 9 x 9 = 729
+nodes, three to a word, in 243 of the 256 words.
+
+Each lane has eight ``fakeram_256x128`` macros behind the wrapper ``lattice_bank``, 16 in all, with identical contents.
+Each bank's 117 used read bits are registered beside the macro and the node slot is selected there, so 39 bits a bank
+(312 a lane) travel to the vertex sort. The ring writes the lattice only while the lattice is disabled; the rules are in
+doc/interface.rst, section "Lattice access". The loader's write bus reaches the 16 macros through one register stage in
+each lane.
+
+Register ring
+-------------
+
+Each corrector forwards every ring word through one register. A packet carries a hop count that each corrector
+decrements; the corrector that receives zero takes the packet and puts its response, marked by the response bit, in its
+place. A read that crosses into ``clk`` (a lattice word) cannot be answered as it passes: the packet starts the read, and a
+later packet reads the ring-side read-data registers.
+
+Verification
+------------
+
+The reference model in model/ is bit-exact to the arithmetic above and to the register map. It fits the segment curves and
+generates the test cases in tests/cases/. The self-checking testbench in tb/ is written from this plan and
+doc/interface.rst. Its runs are listed in tb/README.rst.
