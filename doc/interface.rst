@@ -131,7 +131,8 @@ Register map
 
 Addresses are word addresses. A write takes the field's low bits from the payload word and ignores the rest. A read
 returns the field sign-extended (signed fields) or zero-extended to 32 bits. Reading an address that holds no register
-returns 0 and sets the address fault. All registers below 0x0080 and the segment tables are shadow registers in the
+returns 0 and sets the address fault. The address of payload word *k* is ADDR + *k* modulo 2^16. SEG_START reads with
+``shift`` in bits [17:16], ``start`` in [15:0] and bits [31:18] zero. All registers below 0x0080 and the segment tables are shadow registers in the
 ``ring_clk`` domain; the values that process video are their active copies in the ``clk`` domain, loaded by a commit.
 
 ====================== ========= ======= ======== ========================================================
@@ -191,8 +192,9 @@ Bit Name               Meaning
 5   defaults_pending   a ring reset landed during a commit; the shadow registers take their defaults when it ends
 === ================== ======================================================================================
 
-ERRORS bits, each set by the event and cleared by writing 1 (an event in the same cycle as the clear wins) or by a ring
-reset:
+ERRORS bits, each set by the event and cleared by writing 1 or by a ring reset (an event in the same cycle as the clear or
+the reset wins). A commit that a ring reset cancels and that ends while the reset is still held sets commit_aborted in
+the first cycle after the reset:
 
 === ====================== =================================================================================
 Bit Name                   Event
@@ -206,7 +208,8 @@ Bit Name                   Event
 6   commit_refused         a commit was refused
 === ====================== =================================================================================
 
-Writing a read-only register has no effect and is an address fault.
+Writing a read-only register has no effect and is an address fault. While the shadow registers are frozen, every write to
+a writable address is refused, ERRORS included. A word that addresses no writable register is an address fault only.
 
 Commit
 ------
@@ -240,7 +243,8 @@ at frame or at once         core in reset (core_ready 0),   refused
                             defaults pending
 =========================== =============================== ==========================================================
 
-A refused commit is answered with "refused" and sets ERRORS.commit_refused. An at-once commit therefore always completes,
+A start-of-frame beat taken in the same cycle in which a promotion reaches the core has begun loading, so that commit
+completes at frame. A refused commit is answered with "refused" and sets ERRORS.commit_refused. An at-once commit therefore always completes,
 and a commit at frame completes at the next start of frame, or at once when an at-once commit follows it, so control never
 hangs while video is stopped.
 
@@ -302,6 +306,20 @@ Ring reset alone (``ring_rst_n``):
   idle, the shadow registers take their defaults and defaults_pending clears. Until then register writes and commits are
   refused;
 - a lattice access in flight completes; the data of a read is discarded.
+
+A ring reset cancels only a commit at frame. An at-once commit, and a commit at frame whose promotion reached the core
+before the cancel, completes. A core reset that comes after the core has acknowledged a commit leaves that outcome as it
+was returned, although the active registers go back to their reset values.
+
+Both resets together (and power-up):
+
+- while both domains are in reset, each handshake returns to idle without loading or performing anything, and the shadow
+  registers then take their defaults;
+- at power-up both resets must be asserted together for at least 8 ``ring_clk`` cycles, so that the handshakes start idle;
+- each reset must stay asserted for at least two cycles of its own domain's clock, because it is sampled by that clock.
+
+A lattice read that is refused leaves lattice_read_valid as it was. LATTICE_READ_DATA has no reset: a ring reset clears
+lattice_read_valid and leaves the data register unchanged.
 
 Neither side ever sees a spurious request or acknowledge from the other side's reset: a request is cleared only through
 the handshake, and a core that leaves reset answers a standing request as aborted.

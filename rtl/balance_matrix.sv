@@ -1,0 +1,153 @@
+// Three by three balance matrix on the linear channels.
+module balance_matrix
+  import cc_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst,
+  input  logic           scan_en,
+  input  logic           load_now,
+  input  logic           valid_in,
+  input  logic           sof_in,
+  input  logic           eol_in,
+  input  logic           tok_in,
+  input  logic           tok_next_in,
+  input  pix_rgb_t       data_in,
+  input  matrix_params_t shadow,
+  input  logic           shadow_bypass,   // CONTROL.matrix_bypass
+  output logic           valid_out,
+  output logic           sof_out,
+  output logic           eol_out,
+  output logic           tok_out,
+  output logic           tok_next_out,
+  output pix_rgb_t       data_out
+);
+
+  // SIDEBANDS
+  logic [2:0] valid_stage;
+  logic [2:0] sof_stage;
+  logic [2:0] eol_stage;
+  logic [2:0] tok_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_stage <= '0;
+      sof_stage <= '0;
+      eol_stage <= '0;
+      tok_stage <= '0;
+    end else begin
+      valid_stage <= {valid_stage[1:0], valid_in};
+      sof_stage <= {sof_stage[1:0], sof_in};
+      eol_stage <= {eol_stage[1:0], eol_in};
+      tok_stage <= {tok_stage[1:0], tok_in};
+    end
+  end
+
+  assign valid_out = valid_stage[2];
+  assign sof_out = sof_stage[2];
+  assign eol_out = eol_stage[2];
+  assign tok_out = tok_stage[2];
+  assign tok_next_out = tok_stage[1];
+
+  // ACTIVE PARAMETERS
+  // Coefficients and bypass are only read by the first stage, so both load with the token at the unit's input.
+  logic load_clk;
+  logic bypass;
+  logic [2:0][2:0][13:0] coef;
+
+  clock_gate u_load_gate (
+    .clk(clk),
+    .enable(tok_next_in | load_now | rst),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    if (rst) begin
+      bypass <= CONTROL_RESET.matrix_bypass;
+      coef <= {14'd4096, 14'd0, 14'd0, 14'd0, 14'd4096, 14'd0, 14'd0, 14'd0, 14'd4096};
+    end else begin
+      bypass <= shadow_bypass;
+      coef <= shadow.coef;
+    end
+  end
+
+  // STAGE CLOCKS
+  logic [2:0] stage_clk;
+
+  clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(valid_in),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk[0])
+  );
+
+  clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(valid_stage[0]),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk[1])
+  );
+
+  clock_gate u_stage3_gate (
+    .clk(clk),
+    .enable(valid_stage[1]),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk[2])
+  );
+
+  // OUTPUT CHANNELS
+  for (genvar o = 0; o < 3; o++) begin : g_output
+
+    // Half-coefficient sums of products, with the identity matrix when bypassed
+    logic [2:0][13:0] coef_used;
+    logic signed [24:0] low_next;
+    logic signed [23:0] high_next;
+    logic signed [24:0] low;
+    logic signed [23:0] high;
+
+    always_comb begin
+      for (int i = 0; i < 3; i++) begin
+        coef_used[i] = bypass ? ((o == i) ? 14'd4096 : 14'd0) : coef[o][i];
+      end
+    end
+
+    assign low_next = $signed(data_in[2]) * $signed({1'b0, coef_used[2][6:0]})
+                    + $signed(data_in[1]) * $signed({1'b0, coef_used[1][6:0]})
+                    + $signed(data_in[0]) * $signed({1'b0, coef_used[0][6:0]});
+    assign high_next = $signed(data_in[2]) * $signed(coef_used[2][13:7])
+                     + $signed(data_in[1]) * $signed(coef_used[1][13:7])
+                     + $signed(data_in[0]) * $signed(coef_used[0][13:7]);
+
+    always_ff @(posedge stage_clk[0]) begin
+      low <= low_next;
+      high <= high_next;
+    end
+
+    // Sum and round
+    logic signed [30:0] sum;
+    logic signed [18:0] value;
+
+    assign sum = (31'(high) <<< 7) + 31'(low) + 31'sd2048;
+
+    always_ff @(posedge stage_clk[1]) begin
+      value <= sum[30:12];
+    end
+
+    // Saturate
+    logic signed [15:0] result;
+
+    always_ff @(posedge stage_clk[2]) begin
+      if (value > 19'sd32767) begin
+        result <= 16'sh7fff;
+      end else if (value < -19'sd32768) begin
+        result <= 16'sh8000;
+      end else begin
+        result <= value[15:0];
+      end
+    end
+
+    assign data_out[o] = result;
+
+  end
+
+endmodule

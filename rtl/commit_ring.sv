@@ -1,0 +1,131 @@
+// Ring side of the commit handshake: request, promotion, cancel and the shadow freeze.
+module commit_ring (
+  input  logic ring_clk,
+  input  logic ring_rst,
+  input  logic core_ready,          // synchronized
+
+  // From the ring node
+  input  logic start,
+  input  logic start_at_once,
+  input  logic lattice_busy,
+  output logic frame_allowed,
+  output logic once_allowed,
+
+  // Ring-side state
+  output logic pending,
+  output logic defaults_pending,
+  output logic frozen,
+  output logic shadow_defaults,     // shadow registers take their reset values
+  output logic aborted_event,
+
+  // Handshake to the core
+  output logic request,
+  output logic request_at_once,     // held with request
+  output logic promote,
+  output logic cancel,
+  input  logic acknowledge,         // from clk
+  input  logic result_aborted       // held with acknowledge
+);
+
+  // ACKNOWLEDGE SYNCHRONIZER
+  logic acknowledge_sync;
+
+  synchronizer #(.WIDTH(1)) u_acknowledge_sync (
+    .clk(ring_clk),
+    .async_in(acknowledge),
+    .sync_out(acknowledge_sync)
+  );
+
+  // HANDSHAKE STATE
+  typedef enum logic [1:0] {
+    IDLE,
+    REQUEST,
+    RELEASE
+  } state_t;
+
+  state_t state;
+  logic   handshake_idle;
+  logic   promote_now;
+
+  assign handshake_idle = (state == IDLE) | ((state == RELEASE) & ~acknowledge_sync);
+  assign pending = ~handshake_idle;
+  assign frozen = pending | defaults_pending;
+
+  // ACCEPTANCE
+  logic can_start;
+
+  assign can_start = handshake_idle & ~acknowledge_sync & core_ready & ~lattice_busy & ~defaults_pending;
+  assign frame_allowed = can_start;
+  assign once_allowed = can_start | (pending & core_ready & ~defaults_pending);
+  assign promote_now = start & start_at_once & (state == REQUEST) & ~request_at_once;
+
+  assign shadow_defaults = handshake_idle & (ring_rst | defaults_pending);
+
+  // An abort that ends while the ring is still in reset is reported once the reset is over, because the reset clears
+  // ERRORS in every cycle that it lasts.
+  logic abort_now;
+  logic abort_report;
+
+  assign abort_now = (state == REQUEST) & acknowledge_sync & result_aborted;
+  assign aborted_event = (abort_now | abort_report) & ~ring_rst;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst & ~core_ready) begin
+      abort_report <= 1'b0;
+    end else if (~ring_rst) begin
+      abort_report <= 1'b0;
+    end else if (abort_now) begin
+      abort_report <= 1'b1;
+    end
+  end
+
+  // A ring reset leaves a request standing and cancels it, so the core never sees one vanish. Only while the core is in
+  // reset too, which includes power-up, does the request drop at once, because no core logic is then watching it.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst & ~core_ready) begin
+      state <= RELEASE;
+      request <= 1'b0;
+      request_at_once <= 1'b0;
+      promote <= 1'b0;
+      cancel <= 1'b0;
+      defaults_pending <= 1'b1;
+    end else begin
+      case (state)
+        REQUEST: begin
+          if (acknowledge_sync) begin
+            state <= RELEASE;
+            request <= 1'b0;
+          end
+        end
+        RELEASE: begin
+          if (~acknowledge_sync) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      if (start & can_start & ~ring_rst) begin
+        state <= REQUEST;
+        request <= 1'b1;
+        request_at_once <= start_at_once;
+        promote <= 1'b0;
+        cancel <= 1'b0;
+      end else if (handshake_idle) begin
+        promote <= 1'b0;
+        cancel <= 1'b0;
+      end else begin
+        promote <= promote | promote_now;
+        cancel <= cancel | ring_rst;
+      end
+
+      if (handshake_idle) begin
+        defaults_pending <= 1'b0;
+      end else if (ring_rst) begin
+        defaults_pending <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,158 @@
+// Primary lift and gain of the three channels.
+module lift_gain
+  import cc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              load_now,
+  input  logic              valid_in,
+  input  logic              sof_in,
+  input  logic              eol_in,
+  input  logic              tok_in,
+  input  logic              tok_next_in,
+  input  pix_rgb_t          data_in,
+  input  lift_gain_params_t shadow,
+  input  logic              shadow_bypass,   // CONTROL.lift_gain_bypass
+  output logic              valid_out,
+  output logic              sof_out,
+  output logic              eol_out,
+  output logic              tok_out,
+  output logic              tok_next_out,
+  output pix_rgb_t          data_out
+);
+
+  // SIDEBANDS
+  logic [1:0] valid_stage;
+  logic [1:0] sof_stage;
+  logic [1:0] eol_stage;
+  logic [1:0] tok_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_stage <= '0;
+      sof_stage <= '0;
+      eol_stage <= '0;
+      tok_stage <= '0;
+    end else begin
+      valid_stage <= {valid_stage[0], valid_in};
+      sof_stage <= {sof_stage[0], sof_in};
+      eol_stage <= {eol_stage[0], eol_in};
+      tok_stage <= {tok_stage[0], tok_in};
+    end
+  end
+
+  assign valid_out = valid_stage[1];
+  assign sof_out = sof_stage[1];
+  assign eol_out = eol_stage[1];
+  assign tok_out = tok_stage[1];
+  assign tok_next_out = tok_stage[0];
+
+  // ACTIVE PARAMETERS
+  logic input_load;         // logic on the beat at the unit's input
+  logic first_load;         // logic on the beat in the first register
+  logic input_load_clk;
+  logic first_load_clk;
+  logic bypass;
+  logic [2:0][13:0] gain;
+  logic [2:0][15:0] lift;
+
+  assign input_load = tok_next_in | load_now;
+  assign first_load = tok_in | load_now;
+
+  clock_gate u_input_load_gate (
+    .clk(clk),
+    .enable(input_load | rst),
+    .test_enable(scan_en),
+    .gated_clk(input_load_clk)
+  );
+
+  clock_gate u_first_load_gate (
+    .clk(clk),
+    .enable(first_load | rst),
+    .test_enable(scan_en),
+    .gated_clk(first_load_clk)
+  );
+
+  always_ff @(posedge input_load_clk) begin
+    if (rst) begin
+      bypass <= CONTROL_RESET.lift_gain_bypass;
+      gain <= {3{14'd4096}};
+    end else begin
+      bypass <= shadow_bypass;
+      gain <= shadow.gain;
+    end
+  end
+
+  always_ff @(posedge first_load_clk) begin
+    if (rst) begin
+      lift <= '0;
+    end else begin
+      lift <= shadow.lift;
+    end
+  end
+
+  // STAGE CLOCKS
+  logic [1:0] stage_clk;
+
+  clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(valid_in),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk[0])
+  );
+
+  clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(valid_stage[0]),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk[1])
+  );
+
+  // BYPASS ALONG THE BEAT
+  logic bypass_1;
+
+  always_ff @(posedge stage_clk[0]) begin
+    bypass_1 <= bypass;
+  end
+
+  // CHANNELS
+  for (genvar ch = 0; ch < 3; ch++) begin : g_channel
+
+    // Half products, with unity gain when bypassed
+    logic [13:0] gain_used;
+    logic signed [22:0] low;
+    logic signed [22:0] high;
+
+    assign gain_used = bypass ? 14'd4096 : gain[ch];
+
+    always_ff @(posedge stage_clk[0]) begin
+      low <= $signed(data_in[ch]) * $signed({1'b0, gain_used[6:0]});
+      high <= $signed(data_in[ch]) * $signed({1'b0, gain_used[13:7]});
+    end
+
+    // Sum, round, lift and saturate
+    logic signed [15:0] lift_used;
+    logic signed [30:0] sum;
+    logic signed [18:0] value;
+    logic signed [15:0] result;
+
+    assign lift_used = bypass_1 ? 16'sd0 : $signed(lift[ch]);
+    assign sum = (31'(high) <<< 7) + 31'(low) + (31'(lift_used) <<< 12) + 31'sd2048;
+    assign value = sum[30:12];
+
+    always_ff @(posedge stage_clk[1]) begin
+      if (value > 19'sd32767) begin
+        result <= 16'sh7fff;
+      end else if (value < -19'sd32768) begin
+        result <= 16'sh8000;
+      end else begin
+        result <= value[15:0];
+      end
+    end
+
+    assign data_out[ch] = result;
+
+  end
+
+endmodule
