@@ -1,0 +1,49 @@
+# Top-level testbench: `make bench` builds it with Verilator and runs every run, `make cases` regenerates its
+# programs in tests/cases/ from the reference model. Include this file from the top Makefile or run it with -f.
+
+BENCH_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+BENCH_DIR ?= build/bench
+BENCH_RUNS ?= workload resets lattice commits curves clip ring units
+BENCH_PERIOD_NS ?= 0.941
+BENCH_RTL ?= rtl/cc_pkg.sv $(filter-out rtl/cc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_TB ?= tb/kit_cells.sv tb/fakeram_model.sv tb/color_corrector_tb.sv
+BENCH_BIN = $(BENCH_DIR)/color_corrector_tb
+PYTHON ?= python3
+VERILATOR ?= verilator
+
+.PHONY: bench bench-build cases
+
+bench-build: $(BENCH_BIN)
+
+# The kit cell and macro models stand in for the ones that the sign-off flow brings itself.
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB)
+	mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module color_corrector_tb \
+	  -Mdir $(BENCH_DIR)/obj -o $(abspath $(BENCH_BIN)) $(BENCH_RTL) $(BENCH_TB) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+
+# A run passes when its last line, after the simulator's own report lines, is BENCH PASS.
+bench: $(BENCH_BIN)
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); printf 'PASS %-9s %6d ms  %s\n' $$run $$ms "$$(grep FIGURE $$log | tr '\n' ' ')"; \
+	  else \
+	    failed=$$((failed + 1)); printf 'FAIL %-9s %6d ms  (%s)\n' $$run $$ms $$log; \
+	    grep -m 8 -e ERROR -e '%Error' $$log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Leave the including Makefile's default goal alone.
+.DEFAULT_GOAL := $(BENCH_SAVED_GOAL)
