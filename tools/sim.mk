@@ -1,0 +1,35 @@
+# Top-level testbench in Poppy, four-state. `make sim` runs every run of tb/bench.mk, `make sim SIM_RUNS=ring` one.
+
+SIM_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+POPPY ?= poppy
+SIM_DIR ?= build/sim
+BENCH_RUNS ?= workload resets lattice commits curves clip ring units
+BENCH_PERIOD_NS ?= 0.941
+BENCH_RTL ?= rtl/cc_pkg.sv $(filter-out rtl/cc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_TB ?= tb/kit_cells.sv tb/fakeram_model.sv tb/color_corrector_tb.sv
+SIM_RUNS ?= $(BENCH_RUNS)
+
+.PHONY: sim
+
+sim:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_TB) > $(SIM_DIR)/files.f
+	@passed=0; failed=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/$$run.log; \
+	  $(POPPY) sim -f $(SIM_DIR)/files.f --top color_corrector_tb --timescale 1ns/1ps \
+	    +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v '^ *$$' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "PASS $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$run ($$log)"; grep -m 8 ERROR $$log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Leave the including Makefile's default goal alone.
+.DEFAULT_GOAL := $(SIM_SAVED_GOAL)

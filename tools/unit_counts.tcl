@@ -1,0 +1,27 @@
+lassign $argv tech_dir sdc_file out_dir top
+set rtl_files [lrange $argv 4 end]
+file mkdir $out_dir
+
+set_thread_count 8
+source [file join $tech_dir libs.tcl]
+source [file join $tech_dir cells.tcl]
+
+set synth_libs [lsearch -all -inline -not $tech_libs(ss) *_RVT_*]
+set synth_libs [linsert $synth_libs end-1 {*}[lsearch -all -inline $tech_libs(ss) *INVBUF_RVT*]]
+read_liberty -dont_use $synth_dont_use $synth_libs
+read_lef -tech $tech_lef
+read_lef -library [concat [lsearch -all -inline -not $tech_cell_lefs *_R_*] [list $tech_macro_lef]]
+source [file join $tech_dir rc.tcl]
+
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_clock_gating -off
+set_keep_hierarchy -ports {ring_node shadow_registers commit_ring commit_core loader_ring loader_core
+  curve_tables pixel_lane range_norm segment_curve lift_gain balance_matrix key_secondary lut_interp
+  output_clip}
+
+read_rtl -top $top {*}$rtl_files
+read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
+synthesize -effort medium
+stat
