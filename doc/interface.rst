@@ -154,7 +154,7 @@ Address                Name      Width   Reset    Description
 0x0053                 SAT_LO    u15     0        saturation window lower edge
 0x0054                 SAT_HI    u15     0        saturation window upper edge
 0x0055                 SAT_SOFT  u12     0        saturation window softness
-0x0056                 HUE_COS   s13     4096     hue axis cosine, 1.0 = 4096
+0x0056                 HUE_COS   s13     0        hue axis cosine, 1.0 = 4096
 0x0057                 HUE_SIN   s13     0        hue axis sine
 0x0058                 HUE_WIDTH u13     0        tangent of the hue half-width, 1.0 = 4096
 0x0059                 HUE_SOFT  u12     0        hue window softness

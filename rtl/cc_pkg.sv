@@ -4,7 +4,7 @@ package cc_pkg;
   // SIZES
   localparam int CODE_W = 12;                    // video component code
   localparam int PIX_W = 16;                     // signed pixel value, 1.0 = 16384
-  localparam int SEGMENTS = 16;                  // segments per curve
+  localparam int SEGMENTS = 8;                   // segments per curve
   localparam int SEG_IDX_W = $clog2(SEGMENTS);
   localparam int CURVES = 6;                     // linearizer R, G, B, gamma R, G, B
   localparam int NODE_W = 13;                    // lattice node component, 1.0 = 4096

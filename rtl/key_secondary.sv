@@ -112,14 +112,13 @@ module key_secondary
     end
   end
 
-  // HUE_COS resets to 4096, which its 13 signed bits hold as -4096.
   always_ff @(posedge param_clk[1]) begin
     if (rst) begin
       bypass <= CONTROL_RESET.key_bypass;
       sec_lift <= '0;
       luma_lo <= '0;
       luma_hi <= '0;
-      hue_cos <= 13'h1000;
+      hue_cos <= '0;
       hue_sin <= '0;
     end else begin
       bypass <= shadow_bypass;

@@ -151,7 +151,7 @@ module shadow_registers
     .wdata(wdata[11:0]), .value(key.sat_soft)
   );
 
-  shadow_field #(.WIDTH(13), .RESET(13'd4096)) u_hue_cos (
+  shadow_field #(.WIDTH(13), .RESET(13'd0)) u_hue_cos (
     .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_HUE_COS)), .defaults(defaults),
     .wdata(wdata[12:0]), .value(key.hue_cos)
   );
