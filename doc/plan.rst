@@ -150,6 +150,26 @@ Saturation to 12 bits and the exclusion of the SDI sync codes (0 to 15 and 4080 
 programmed range can be bypassed, and it resets to the full legal range. With every unit bypassed, each input code leaves
 unchanged, except that codes 0 to 15 leave as 16 and codes 4080 to 4095 as 4079.
 
+Curve accuracy
+--------------
+
+``SEGMENTS`` is 8, the smallest count that the specification accepts, because the instance count at the first synthesis
+was far above the planned 50,000 at any count (see Size). The reference model fits each curve and reports its worst error
+against the exact curve over inputs 0 to 16384 (``python3 model/curve_report.py``). At 8 segments the fitted curves meet
+these bounds, in LSB of the 16-bit pixel value for the linearizer and in 12-bit output codes for gamma:
+
+======= ================ ============= ================ ================
+Curve   Linearizer (LSB) Gamma (codes) Gamma, 16 seg.   Gamma, 32 seg.
+======= ================ ============= ================ ================
+PQ      15.3             150.5         50.2             17.2
+HLG     3.0              44.8          15.8             5.7
+BT.1886 1.7              30.5          9.9              3.4
+======= ================ ============= ================ ================
+
+Every fitted curve is monotonic over the whole signed input range. The gamma direction is poor near black, where the
+curve is steepest and the segment's slope field cannot follow it: the worst errors lie at inputs below 120. Above 1024 the worst gamma error is 80 codes for PQ, 38 for HLG and 26 for BT.1886 at 8 segments. A wider
+slope field or a per-segment scale would cut this without more segments, and is listed as open in the README.
+
 Parameter commit
 ----------------
 
@@ -190,6 +210,51 @@ Each corrector forwards every ring word through one register. A packet carries a
 decrements; the corrector that receives zero takes the packet and puts its response, marked by the response bit, in its
 place. A read that crosses into ``clk`` (a lattice word) cannot be answered as it passes: the packet starts the read, and a
 later packet reads the ring-side read-data registers.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle. Utilization counts standard cells, taps and macros over the core area, as OpenROAD's
+``report_design_area`` gives it. The 16 macros take 16 x 16.72 x 84 = 22,471 um2. With about 10,000 um2 of standard cells
+after layout, 53% utilization needs a core of about 61,300 um2, which as 3:2 is 304 x 203 um. The outline is fixed at RTL
+freeze from the measured cell area, and the figures here are then replaced by the measured ones.
+
+- West edge: video inputs at mid height. East edge: video outputs at mid height. South edge: ring ports, scan ports,
+  both resets and ``ring_clk`` west of the macros, and ``clk`` near x = 145 um.
+- The east 180 um hold the lattice. Lane 0's eight banks form a row flush with the north core edge and lane 1's a row
+  flush with the south edge. Each row is four facing pairs: 8 x 16.72 = 134 um of macros and four channels of 11.5 um
+  between each pair's pin edges. In the south row a pair is MY then R0; the north row holds the same pairs flipped about
+  the x axis (R180 then MX), so every macro's clock pin sits at its corner beside the band. Read registers, node select
+  and the hold buffers of the macro inputs sit in the channels. Per macro they come to about 70 um2 (117 read flops, 39
+  selects and two or three hold buffers on each of 138 inputs), so a channel of 11.5 x 84 um is less than a fifth full.
+- The band between the two rows (203 - 2 x 84 = 35 um high) holds each lane's vertex sort and weighting under its own
+  banks, then the output clip and the output registers at the east edge.
+- The west 124 um hold the front end, lane 0 in the north half and lane 1 in the south half, flowing west to east. The
+  active segment tables lie between the two lanes with their shadow copies beside them. The ring node and the lattice
+  loader lie in the south-west corner beside their pins, and only the ring's narrow write bus and enables travel from
+  there.
+
+Clock tree and power grid
+-------------------------
+
+``clk`` enters on the south edge near x = 145 um, at the foot of the first channel of lane 1's row. The farthest sink, in
+the north-west corner, is about 350 um away in Manhattan distance. A tree of x4 and larger buffers on M5 to M7 with about
+60 ps a level over four to five levels stays within the 350 ps insertion limit. The macro clock pins hang on the register
+tree about 40 ps ahead of the registers that drive their inputs, so that the macros' 50 ps hold is met without long
+buffer chains. ``ring_clk`` has its own tree over the front end.
+
+Signal routing uses M1 to M7. The supply mesh is on M8 and M9, joined to the M1 and M2 rails and to the macros' M4 supply
+stripes by via stacks, and the block's supply pins are its M9 straps. Static IR drop must stay within 2% of the supply on
+each rail, with each macro counted at 2.0 mW (32 mW for the 16).
+
+Timing budget
+-------------
+
+At SS a cycle of 941 ps loses 30 ps to setup uncertainty, about 84 ps to the scan flip-flop's clock-to-output, about 28 ps
+to its setup, and about 70 ps to clock skew and 5% OCV, which leaves about 730 ps of logic. Stages are planned at 700 ps,
+and multipliers wider than about 9 x 9 are split over two stages. LVT is the base flavor, SLVT is allowed on up to 28% of
+the instances, and RVT serves hold buffers. The macro's read data arrives 218 ps after its clock (typical view, derated
+10%), so the stage after the macro holds only the read register.
 
 Verification
 ------------

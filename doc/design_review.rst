@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits and mode
+changes, and the budgets. A second set of cases (R-1 to R-3) came from a later reading of the plan. Each accepted case
+changed the plan as shown, and each has a bench run, a script or a flow run that covers it. Bench runs are named by their
+plusargs (tb/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With frames back to back, a unit that loads its parameters when the start of frame enters its first stage applies
+       them to the old frame's last beats in its later stages. Enabling the lattice sends old beats out from unread
+       read registers, and a new table mixes old segment indices with new coefficients.
+     - high
+     - Each parameter loads at the stage that uses it as the commit token passes; bypass and lattice enable travel with
+       the beat; evaluators read starts and coefficients in separate stages, each loaded on its own.
+     - bench ``test=workload`` (commits at every boundary that change the lattice enable, the key and the tables, every
+       beat checked)
+   * - DR-2
+     - Straight-line segments miss the PQ curve by 7.7% near the top with 16 segments.
+     - high
+     - Second-order segments (base, slope, curvature) with a shift per segment; the model reports the worst error at 8,
+       16 and 32 segments and doc/plan.rst states the bound.
+     - model/curve_report.py; bench ``test=curves``
+   * - DR-3
+     - Narrow-range footroom normalizes below every segment start, so "the last segment at or below the input" picks
+       none.
+     - medium
+     - Segment 0 takes every input below segment 1's start.
+     - bench ``test=curves`` (codes 16 to 255, negative lift)
+   * - DR-4
+     - With every unit bypassed, full-range code 0 leaves as 0, and a high gain wraps code 4000 to a low code.
+     - medium
+     - Saturation to 12 bits and exclusion of codes 0 to 15 and 4080 to 4095 are fixed in hardware; only the programmed
+       range can be bypassed.
+     - bench ``test=clip``
+   * - DR-5
+     - A synchronous reset does not reach registers behind a closed clock gate, so a committed lattice enable survives a
+       core reset, and the output sidebands stay unknown after reset.
+     - high
+     - Reset registers sit on the ungated clock or their gate's enable includes the reset; the sidebands are reset.
+     - bench ``test=resets``; four-state simulation after reset; sign-off gate simulation from all ones
+   * - DR-6
+     - A lattice write accepted while a commit that enables the lattice is pending meets pixel reads on the macro's
+       single port.
+     - high
+     - Lattice accesses are refused from a commit's acceptance until its handshake is idle, and the core drops and flags
+       a write that finds the lattice enabled.
+     - bench ``test=lattice``
+   * - DR-7
+     - A commit at frame waits forever while video is stopped, and blocks every later write and commit.
+     - medium
+     - An at-once commit promotes a waiting commit at frame.
+     - bench ``test=commits``
+   * - DR-8
+     - With ``scan_en`` held by case analysis in the flow, gated registers are untimed in shift mode and their hold is
+       never repaired.
+     - medium
+     - The flow's SDC leaves ``scan_en`` free; only the sign-off modes hold it.
+     - ``signoff run --only timing`` in shift mode on the routed design, with the first full layout
+   * - DR-9
+     - A cycle leaves about 730 ps of logic, and a single-stage 12 x 12 multiplier needs about 780 ps placed.
+     - medium
+     - Multipliers wider than about 9 x 9 are split over two stages; stages are planned at 700 ps.
+     - trial placement at SS with scan, gates, OCV and uncertainty (runs/)
+   * - DR-10
+     - ``clk`` placed west of the macros leaves the north row's clock pins 423 um away.
+     - medium
+     - ``clk`` near x = 145 um on the south edge, the north row flipped so every macro clock pin faces the band, macro
+       clocks on the register tree.
+     - clock tree on the placed design, maximum and mean insertion at SS, with the first full layout
+   * - DR-11
+     - Hold buffers at the 2,208 macro inputs were missing from the size plan.
+     - medium
+     - Macros clocked about 40 ps ahead of their feeding registers; the routed cell count is reported beside the
+       synthesized one.
+     - routed cell count and hold-buffer count, with the first full layout
+   * - DR-12
+     - With one domain per chain, four ring chains and twelve core chains differ by 17%.
+     - medium
+     - The split between domains makes the longest chain shortest; the 10% rule holds within each domain.
+     - scripts/check_floorplan on the stitched design (chain lengths per domain)
+   * - DR-13
+     - All shadow registers in one corner congest its two open sides.
+     - medium
+     - Each shadow copy sits beside its active copy; only the ring's write bus travels.
+     - global route with the final placement, overflow reported, with the first full layout
+   * - R-1
+     - Segment 0 fitted through the power curve's start turns sub-black input (BT.1886, code 37 narrow range) into
+       light brighter than the result for the same positive offset, so undershoot becomes bright outlines.
+     - medium
+     - Segment 0 is reserved for inputs below zero, with zero curvature and a slope of zero or more; the power curve
+       starts at segment 1. The model checks every fitted curve for monotonicity over the whole signed input range.
+     - model/curve_report.py (monotonicity); bench ``test=curves`` (footroom codes)
+   * - R-2
+     - A ring reset during a commit returns the shadow registers to their defaults while the core is still loading them,
+       so later stages load defaults or a mixture.
+     - high
+     - A ring reset cancels the commit through the handshake and holds the shadow registers until it has ended (loaded
+       or cancelled before the first load); then the defaults are applied.
+     - bench ``test=commits`` (ring reset while waiting and while loading)
+   * - R-3
+     - A response left with hop count 0 is taken by the next corrector as a request.
+     - high
+     - A response bit in the header; every corrector forwards a response unchanged.
+     - bench ``test=ring`` (a response with hop count 0 fed into ``ring_in``)
