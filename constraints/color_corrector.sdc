@@ -30,6 +30,14 @@ if {$sdc_mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]                     ;# fF, with times in ps
 
+# LIMITS
+# Liberty limits only cell pins, so the ports get the kit's own slew limit. The fanout limit
+# serves repair in the flow alone, because the clock tree's leaves may carry more.
+set_max_transition 320 [current_design]
+if {$sdc_mode eq "flow"} {
+  set_max_fanout 24 [current_design]
+}
+
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]
 set ring_reference [at_mean_arrival ring_clk]
