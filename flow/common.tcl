@@ -1,0 +1,79 @@
+set build_dir $::env(BUILD_DIR)
+set tech_dir $::env(TECH_DIR)
+source [file join $tech_dir libs.tcl]
+source [file join $tech_dir cells.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count 8
+
+# LIBRARIES
+read_lef $tech_lef
+foreach lef $tech_cell_lefs { read_lef $lef }
+read_lef $tech_macro_lef
+foreach lib $tech_libs(ss) { read_liberty $lib }
+
+proc stage_margin {stage column} {
+  set handle [open [file join $::env(TECH_MARGINS)]]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set index [lsearch -exact [split [lindex $lines 0] "\t"] $column]
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq $stage} { return [lindex $fields $index] }
+  }
+  error "no margin for stage $stage"
+}
+
+proc load_stage {name} {
+  read_db [file join $::build_dir $name.odb]
+}
+
+proc save_stage {name} {
+  write_db [file join $::build_dir $name.odb]
+  write_def [file join $::build_dir $name.def]
+}
+
+proc timing_setup {} {
+  read_sdc $::env(FLOW_SDC)
+  source [file join $::tech_dir rc.tcl]
+  set_dont_use $::layout_dont_use
+}
+
+proc report_stage {stage {label ""}} {
+  set margin [stage_margin $stage setup_ps]
+  if {$label eq ""} { set label $stage }
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  puts [format "stage %s: WNS %.1f ps, TNS %.1f ps, WNS net of the %s ps margin %.1f ps" \
+    $label $wns $tns $margin [expr {$wns - $margin}]]
+}
+
+# The SLVT share counts SLVT instances over all instances. It is given with and without the
+# tap cells, which are LVT and carry no logic.
+proc vt_counts {} {
+  set counts [dict create total 0 taps 0 slvt 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    dict incr counts total
+    if {$master eq $::tech_tap_cell} { dict incr counts taps }
+    if {[string match *_ASAP7_75t_SL $master]} { dict incr counts slvt }
+  }
+  return $counts
+}
+
+proc report_vt_share {stage} {
+  set counts [vt_counts]
+  set total [dict get $counts total]
+  set logic [expr {$total - [dict get $counts taps]}]
+  set slvt [dict get $counts slvt]
+  puts [format "stage %s: instances %d (%d taps), SLVT %d, share %.1f%% of all, %.1f%% without taps" \
+    $stage $total [dict get $counts taps] $slvt [expr {100.0 * $slvt / $total}] [expr {100.0 * $slvt / $logic}]]
+}
+
+proc check_vt_share {stage} {
+  set counts [vt_counts]
+  set share [expr {double([dict get $counts slvt]) / [dict get $counts total]}]
+  if {$share > $::slvt_limit} {
+    error [format "stage %s: SLVT share %.1f%% is over the %.0f%% limit" $stage [expr {100 * $share}] [expr {100 * $::slvt_limit}]]
+  }
+}

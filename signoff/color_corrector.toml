@@ -1,0 +1,52 @@
+include = "signoff/color_corrector.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# LATTICE MACRO
+[[macro]]
+name = "fakeram_256x128"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into 16 chains after global placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift every flop takes its scan input, so the reset synchronizers are links of their chains"
+
+# HANDSHAKES AND STATUS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit_ring.request", "u_commit_ring.promote", "u_commit_ring.cancel", "u_commit_core.acknowledge",
+  "u_loader_ring.request", "u_loader_core.acknowledge", "u_loader_core.lattice_enabled", "u_rst_core.released"]
+reason = "commit and lattice loader handshakes, and the core status bits read by the ring, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_shadow.*", "u_loader_ring.*", "u_loader_core.*"]
+reason = "shadow registers and lattice words stay frozen from the request until the acknowledge returns, so the other side loads them only after the synchronized request or acknowledge"
