@@ -70,7 +70,7 @@ plusargs (tb/README.rst).
      - A cycle leaves about 730 ps of logic, and a single-stage 12 x 12 multiplier needs about 780 ps placed.
      - medium
      - Multipliers wider than about 9 x 9 are split over two stages; stages are planned at 700 ps.
-     - trial placement at SS with scan, gates, OCV and uncertainty (runs/)
+     - placement at SS with scan, gates, OCV and uncertainty (runs/place-1.rst)
    * - DR-10
      - ``clk`` placed west of the macros leaves the north row's clock pins 423 um away.
      - medium
