@@ -150,6 +150,32 @@ Saturation to 12 bits and the exclusion of the SDI sync codes (0 to 15 and 4080 
 programmed range can be bypassed, and it resets to the full legal range. With every unit bypassed, each input code leaves
 unchanged, except that codes 0 to 15 leave as 16 and codes 4080 to 4095 as 4079.
 
+Size
+----
+
+The plan expected about 50,000 instances. The first synthesis of the full RTL with 16 segments gave 127,782, and with
+8 segments 109,328 (runs/segments.rst). An ASAP7 flop with a positive output is a QN flop and an inverter, so each of the
+21,044 registers counts as about two instances. The count by unit, from ``make units`` (synthesis with the units kept as
+modules, 111,893 in all):
+
+======================= ============ ============ ====================================================
+Unit                    Per lane     Total        Contents
+======================= ============ ============ ====================================================
+range normalization     1,957        3,914
+linearizer and gamma    12,996       25,992       two ``segment_curve`` units a lane, three evaluators each
+lift and gain           2,183        4,366
+balance matrix          5,244        10,488
+key and secondary       12,330       24,660
+3D-LUT interpolator     10,738       21,476       bank addressing, read registers, sort, weighting
+output clip             588          1,176
+lane registers          99           198          input register and sidebands
+shadow registers                     11,602       ring-side copies of every parameter and table
+active curve tables                  6,348        shared by both lanes
+ring, loader, commit                 1,632        ring node, lattice loader and commit handshake
+top                                  41           reset synchronizers and port logic
+total                                111,893
+======================= ============ ============ ====================================================
+
 Curve accuracy
 --------------
 
@@ -215,21 +241,24 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle. Utilization counts standard cells, taps and macros over the core area, as OpenROAD's
-``report_design_area`` gives it. The 16 macros take 16 x 16.72 x 84 = 22,471 um2. With about 10,000 um2 of standard cells
-after layout, 53% utilization needs a core of about 61,300 um2, which as 3:2 is 304 x 203 um. The outline is fixed at RTL
+``report_design_area`` gives it. The 16 macros take 16 x 16.72 x 84 = 22,472 um2. The synthesized cells take 16,159 um2
+with every flop counted as its scan twin, and we allow 15% more for repair, the clock trees and hold buffers, which
+gives 18,583 um2. At 53% utilization the core is then 77,525 um2, which as 3:2 is 341.0 x 227.3 um (run place-1).
+The outline is fixed at RTL
 freeze from the measured cell area, and the figures here are then replaced by the measured ones.
 
 - West edge: video inputs at mid height. East edge: video outputs at mid height. South edge: ring ports, scan ports,
-  both resets and ``ring_clk`` west of the macros, and ``clk`` near x = 145 um.
+  both resets and ``ring_clk`` west of the macros, and ``clk`` at the foot of the south row's first channel (x = 184.3 um
+  in run place-1).
 - The east 180 um hold the lattice. Lane 0's eight banks form a row flush with the north core edge and lane 1's a row
-  flush with the south edge. Each row is four facing pairs: 8 x 16.72 = 134 um of macros and four channels of 11.5 um
+  flush with the south edge. Each row is four facing pairs: 8 x 16.72 = 134 um of macros and four channels of 11 um
   between each pair's pin edges. In the south row a pair is MY then R0; the north row holds the same pairs flipped about
   the x axis (R180 then MX), so every macro's clock pin sits at its corner beside the band. Read registers, node select
   and the hold buffers of the macro inputs sit in the channels. Per macro they come to about 70 um2 (117 read flops, 39
-  selects and two or three hold buffers on each of 138 inputs), so a channel of 11.5 x 84 um is less than a fifth full.
-- The band between the two rows (203 - 2 x 84 = 35 um high) holds each lane's vertex sort and weighting under its own
+  selects and two or three hold buffers on each of 138 inputs), so a channel of 11 x 84 um is less than a fifth full.
+- The band between the two rows (227.3 - 2 x 84 = 59 um high) holds each lane's vertex sort and weighting under its own
   banks, then the output clip and the output registers at the east edge.
-- The west 124 um hold the front end, lane 0 in the north half and lane 1 in the south half, flowing west to east. The
+- The west 161 um hold the front end, lane 0 in the north half and lane 1 in the south half, flowing west to east. The
   active segment tables lie between the two lanes with their shadow copies beside them. The ring node and the lattice
   loader lie in the south-west corner beside their pins, and only the ring's narrow write bus and enables travel from
   there.
@@ -237,8 +266,8 @@ freeze from the measured cell area, and the figures here are then replaced by th
 Clock tree and power grid
 -------------------------
 
-``clk`` enters on the south edge near x = 145 um, at the foot of the first channel of lane 1's row. The farthest sink, in
-the north-west corner, is about 350 um away in Manhattan distance. A tree of x4 and larger buffers on M5 to M7 with about
+``clk`` enters on the south edge at the foot of the first channel of lane 1's row (x = 184.3 um). The farthest sink, in
+the north-west corner, is about 410 um away in Manhattan distance. A tree of x4 and larger buffers on M5 to M7 with about
 60 ps a level over four to five levels stays within the 350 ps insertion limit. The macro clock pins hang on the register
 tree about 40 ps ahead of the registers that drive their inputs, so that the macros' 50 ps hold is met without long
 buffer chains. ``ring_clk`` has its own tree over the front end.
