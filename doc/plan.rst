@@ -49,8 +49,8 @@ lift and gain           2       11-12      multiply, round, add
 balance matrix          3       13-15      nine products, sums, round
 gamma                   6       16-21      as the linearizer
 key and secondary       8       22-29      luma and color difference, three windows, key, secondary, blend
-3D-LUT interpolator     8       30-37      bank addresses, macro read, read register, node select, vertex sort,
-                                           weights, products, sum
+3D-LUT interpolator     8       30-37      bank addresses, macro read, node select and read register, vertex sort
+                                           and select, vertex differences, three products, output select
 output clip             2       38-39      round to code, clip, output register
 total                   39
 ======================= ======= ========== ===================================================================
@@ -206,10 +206,14 @@ returns to idle, so the core can copy them without further synchronization.
 A commit at frame arms the core. The next start-of-frame beat taken at the input while armed carries a commit token down
 the pipeline beside its valid bit. Every active parameter register loads from its shadow when the token enters the stage
 whose logic uses it, and only that stage's logic reads it. The evaluators read their table's starts in their first stage
-and the other fields in their second, so each shared table loads in two parts. A unit's bypass bit, and the lattice
-enable, load at the unit's first stage and travel with the beat to the stage that selects the output. When the token
-leaves the last stage, the core acknowledges. An at-once commit loads every active register in one cycle and is
-acknowledged at once. The core states (idle, armed, loading, done) and the ring side's handling of resets during a
+and the other fields in their second, so each shared table loads in two parts. Range normalization, lift and gain,
+the matrix, the key and the clip range fold their bypass into the parameters that they load (black level 0 and range
+gain 4096, unity gain and zero lift, the identity matrix, an enabled luma window of softness 0, the range 0 to 4095), so
+the arithmetic above gives the bypassed result. The curve bypass bits and the lattice enable load at the unit's first
+stage and travel with the beat to the stage that selects the output. When the token
+leaves the last stage, the core acknowledges. An at-once commit loads every active register in one cycle, one
+cycle after the core accepts it, because the load strobe is registered on its way to both lanes, and is acknowledged at
+once. The core states (idle, armed, loading, done) and the ring side's handling of resets during a
 commit are given in doc/interface.rst, section "Resets".
 
 Each lane keeps its own active copy of the scalar parameters beside its datapath. The six active segment tables are shared
@@ -224,8 +228,10 @@ and reads all eight corners in one cycle, of which the tetrahedron uses four. Th
 nodes, three to a word, in 243 of the 256 words.
 
 Each lane has eight ``fakeram_256x128`` macros behind the wrapper ``lattice_bank``, 16 in all, with identical contents.
-Each bank's 117 used read bits are registered beside the macro and the node slot is selected there, so 39 bits a bank
-(312 a lane) travel to the vertex sort. The ring writes the lattice only while the lattice is disabled; the rules are in
+Each bank selects the node slot at the macro output and registers its 39 bits beside the macro, so 312 bits a lane
+travel to the vertex sort. A loader read takes the 117-bit word of the addressed lane from the macro output into one
+read-back register that both lanes share. The interpolation is evaluated as 1024 N0 + f1 (N1 - N0) + f2 (N2 - N1) +
+f3 (N3 - N2), which equals the weighted sum above term by term. The ring writes the lattice only while the lattice is disabled; the rules are in
 doc/interface.rst, section "Lattice access". The loader's write bus reaches the 16 macros through one register stage in
 each lane.
 
@@ -254,8 +260,9 @@ freeze from the measured cell area, and the figures here are then replaced by th
   flush with the south edge. Each row is four facing pairs: 8 x 16.72 = 134 um of macros and four channels of 11 um
   between each pair's pin edges. In the south row a pair is MY then R0; the north row holds the same pairs flipped about
   the x axis (R180 then MX), so every macro's clock pin sits at its corner beside the band. Read registers, node select
-  and the hold buffers of the macro inputs sit in the channels. Per macro they come to about 70 um2 (117 read flops, 39
-  selects and two or three hold buffers on each of 138 inputs), so a channel of 11 x 84 um is less than a fifth full.
+  and the hold buffers of the macro inputs sit in the channels. Per macro they come to about 40 um2 (39 selects, 41 read
+  and slot flops and two or three hold buffers on each of 138 inputs), so a channel of 11 x 84 um is less than a tenth
+  full.
 - The band between the two rows (227.3 - 2 x 84 = 59 um high) holds each lane's vertex sort and weighting under its own
   banks, then the output clip and the output registers at the east edge.
 - The west 161 um hold the front end, lane 0 in the north half and lane 1 in the south half, flowing west to east. The
@@ -283,7 +290,7 @@ At SS a cycle of 941 ps loses 30 ps to setup uncertainty, about 84 ps to the sca
 to its setup, and about 70 ps to clock skew and 5% OCV, which leaves about 730 ps of logic. Stages are planned at 700 ps,
 and multipliers wider than about 9 x 9 are split over two stages. LVT is the base flavor, SLVT is allowed on up to 28% of
 the instances, and RVT serves hold buffers. The macro's read data arrives 218 ps after its clock (typical view, derated
-10%), so the stage after the macro holds only the read register.
+10%), so the stage after the macro holds only the three-way node select and the read register.
 
 Verification
 ------------

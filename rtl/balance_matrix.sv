@@ -49,9 +49,11 @@ module balance_matrix
   assign tok_next_out = tok_stage[1];
 
   // ACTIVE PARAMETERS
-  // Coefficients and bypass are only read by the first stage, so both load with the token at the unit's input.
+  // The coefficients are only read by the first stage, so they load with the token at the unit's input. A bypassed
+  // unit loads the identity matrix.
+  localparam logic [2:0][2:0][13:0] IDENTITY = {14'd4096, 14'd0, 14'd0, 14'd0, 14'd4096, 14'd0, 14'd0, 14'd0, 14'd4096};
+
   logic load_clk;
-  logic bypass;
   logic [2:0][2:0][13:0] coef;
 
   clock_gate u_load_gate (
@@ -63,11 +65,9 @@ module balance_matrix
 
   always_ff @(posedge load_clk) begin
     if (rst) begin
-      bypass <= CONTROL_RESET.matrix_bypass;
-      coef <= {14'd4096, 14'd0, 14'd0, 14'd0, 14'd4096, 14'd0, 14'd0, 14'd0, 14'd4096};
+      coef <= IDENTITY;
     end else begin
-      bypass <= shadow_bypass;
-      coef <= shadow.coef;
+      coef <= shadow_bypass ? IDENTITY : shadow.coef;
     end
   end
 
@@ -98,39 +98,33 @@ module balance_matrix
   // OUTPUT CHANNELS
   for (genvar o = 0; o < 3; o++) begin : g_output
 
-    // Half-coefficient sums of products, with the identity matrix when bypassed
-    logic [2:0][13:0] coef_used;
+    // Half-coefficient sums of products
+    // The low sum's bits below 7 are dropped, because nothing added later reaches them.
     logic signed [24:0] low_next;
     logic signed [23:0] high_next;
-    logic signed [24:0] low;
+    logic signed [17:0] low;
     logic signed [23:0] high;
 
-    always_comb begin
-      for (int i = 0; i < 3; i++) begin
-        coef_used[i] = bypass ? ((o == i) ? 14'd4096 : 14'd0) : coef[o][i];
-      end
-    end
-
-    assign low_next = $signed(data_in[2]) * $signed({1'b0, coef_used[2][6:0]})
-                    + $signed(data_in[1]) * $signed({1'b0, coef_used[1][6:0]})
-                    + $signed(data_in[0]) * $signed({1'b0, coef_used[0][6:0]});
-    assign high_next = $signed(data_in[2]) * $signed(coef_used[2][13:7])
-                     + $signed(data_in[1]) * $signed(coef_used[1][13:7])
-                     + $signed(data_in[0]) * $signed(coef_used[0][13:7]);
+    assign low_next = $signed(data_in[2]) * $signed({1'b0, coef[o][2][6:0]})
+                    + $signed(data_in[1]) * $signed({1'b0, coef[o][1][6:0]})
+                    + $signed(data_in[0]) * $signed({1'b0, coef[o][0][6:0]});
+    assign high_next = $signed(data_in[2]) * $signed(coef[o][2][13:7])
+                     + $signed(data_in[1]) * $signed(coef[o][1][13:7])
+                     + $signed(data_in[0]) * $signed(coef[o][0][13:7]);
 
     always_ff @(posedge stage_clk[0]) begin
-      low <= low_next;
+      low <= low_next[24:7];
       high <= high_next;
     end
 
     // Sum and round
-    logic signed [30:0] sum;
+    logic signed [24:0] sum;
     logic signed [18:0] value;
 
-    assign sum = (31'(high) <<< 7) + 31'(low) + 31'sd2048;
+    assign sum = 25'(high) + 25'(low) + 25'sd16;
 
     always_ff @(posedge stage_clk[1]) begin
-      value <= sum[30:12];
+      value <= sum[23:5];
     end
 
     // Saturate

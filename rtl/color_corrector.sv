@@ -218,6 +218,7 @@ module color_corrector
   logic [LATTICE_WORD_W-1:0]      lat_wdata;
   logic [1:0]                     lat_done;
   logic [1:0]                     lat_dropped;
+  logic [1:0]                     lat_rdata_load;
   logic [1:0][LATTICE_WORD_W-1:0] lat_rdata;
 
   loader_ring u_loader_ring (
@@ -272,6 +273,7 @@ module color_corrector
     .lat_wdata(lat_wdata),
     .lat_done(lat_done),
     .lat_dropped(lat_dropped),
+    .lat_rdata_load(lat_rdata_load),
     .lat_rdata(lat_rdata)
   );
 
@@ -337,6 +339,7 @@ module color_corrector
     .lat_wdata(lat_wdata),
     .lat_done(lat_done[0]),
     .lat_dropped(lat_dropped[0]),
+    .lat_rdata_load(lat_rdata_load[0]),
     .lat_rdata(lat_rdata[0])
   );
 
@@ -375,6 +378,7 @@ module color_corrector
     .lat_wdata(lat_wdata),
     .lat_done(lat_done[1]),
     .lat_dropped(lat_dropped[1]),
+    .lat_rdata_load(lat_rdata_load[1]),
     .lat_rdata(lat_rdata[1])
   );
 

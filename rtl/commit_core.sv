@@ -55,7 +55,15 @@ module commit_core (
     end
   end
 
-  assign load_now = load_at_once;
+  // The at-once load is registered, because it reaches every active register of both lanes and would otherwise follow
+  // vid_in_tuser within the same cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_now <= 1'b0;
+    end else begin
+      load_now <= load_at_once;
+    end
+  end
 
   // The acknowledge falls only once the request has fallen, also in reset, so the ring never sees it vanish.
   always_ff @(posedge clk) begin

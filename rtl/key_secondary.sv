@@ -67,18 +67,18 @@ module key_secondary
   end
 
   // ACTIVE PARAMETERS
-  // Group k is read by the logic that acts on the beat in register k - 1 (k = 0: the unit's input), so it loads
-  // with the token at that register's D input.
-  logic [4:0] param_load;
-  logic [4:0] param_clk;
+  // Group k is read by the logic that acts on the beat in register k - 1, so it loads with the token at that
+  // register's D input. A bypassed unit loads an enabled luma window of softness 0, whose weight of 0 makes the key 0
+  // and passes every pixel unchanged.
+  logic [4:1] param_load;
+  logic [4:1] param_clk;
 
-  assign param_load[0] = tok_next_in | load_now;
   assign param_load[1] = tok_in | load_now;
   assign param_load[2] = tok_stage[0] | load_now;
   assign param_load[3] = tok_stage[1] | load_now;
   assign param_load[4] = tok_stage[2] | load_now;
 
-  for (genvar group = 0; group < 5; group++) begin : g_param_gate
+  for (genvar group = 1; group < 5; group++) begin : g_param_gate
     clock_gate u_gate (
       .clk(clk),
       .enable(param_load[group] | rst),
@@ -87,9 +87,6 @@ module key_secondary
     );
   end
 
-  logic [2:0][13:0] sec_gain;
-  logic [2:0][15:0] sec_lift;
-  logic bypass;
   logic signed [15:0] luma_lo;
   logic signed [15:0] luma_hi;
   logic signed [12:0] hue_cos;
@@ -103,26 +100,16 @@ module key_secondary
   logic luma_window_on;
   logic sat_window_on;
   logic hue_window_on;
-
-  always_ff @(posedge param_clk[0]) begin
-    if (rst) begin
-      sec_gain <= {3{14'd4096}};
-    end else begin
-      sec_gain <= shadow.sec_gain;
-    end
-  end
+  logic [2:0][13:0] sec_gain;
+  logic [2:0][15:0] sec_lift;
 
   always_ff @(posedge param_clk[1]) begin
     if (rst) begin
-      bypass <= CONTROL_RESET.key_bypass;
-      sec_lift <= '0;
       luma_lo <= '0;
       luma_hi <= '0;
       hue_cos <= '0;
       hue_sin <= '0;
     end else begin
-      bypass <= shadow_bypass;
-      sec_lift <= shadow.sec_lift;
       luma_lo <= shadow.luma_lo;
       luma_hi <= shadow.luma_hi;
       hue_cos <= shadow.hue_cos;
@@ -136,13 +123,11 @@ module key_secondary
       sat_hi <= '0;
       hue_width <= '0;
       luma_soft <= '0;
-      luma_window_on <= 1'b0;
     end else begin
       sat_lo <= shadow.sat_lo;
       sat_hi <= shadow.sat_hi;
       hue_width <= shadow.hue_width;
-      luma_soft <= shadow.luma_soft;
-      luma_window_on <= shadow.window_enable[0];
+      luma_soft <= shadow_bypass ? '0 : shadow.luma_soft;
     end
   end
 
@@ -150,9 +135,13 @@ module key_secondary
     if (rst) begin
       sat_soft <= '0;
       sat_window_on <= 1'b0;
+      luma_window_on <= 1'b1;
+      sec_gain <= {3{14'd4096}};
     end else begin
       sat_soft <= shadow.sat_soft;
       sat_window_on <= shadow.window_enable[1];
+      luma_window_on <= shadow_bypass | shadow.window_enable[0];
+      sec_gain <= shadow.sec_gain;
     end
   end
 
@@ -160,16 +149,17 @@ module key_secondary
     if (rst) begin
       hue_soft <= '0;
       hue_window_on <= 1'b0;
+      sec_lift <= '0;
     end else begin
       hue_soft <= shadow.hue_soft;
       hue_window_on <= shadow.window_enable[2];
+      sec_lift <= shadow.sec_lift;
     end
   end
 
-  // PIXEL AND BYPASS ALONG THE BEAT
-  // pixel[k] and bypass_carry[k] are the copies in register k.
+  // PIXEL ALONG THE BEAT
+  // pixel[k] is the copy in register k.
   pix_rgb_t pixel [STAGES-1];
-  logic bypass_carry [1:STAGES-2];
 
   for (genvar stage = 0; stage < STAGES - 1; stage++) begin : g_pixel_carry
     pix_rgb_t held;
@@ -187,22 +177,6 @@ module key_secondary
     assign pixel[stage] = held;
   end
 
-  for (genvar stage = 1; stage < STAGES - 1; stage++) begin : g_bypass_carry
-    logic held;
-
-    if (stage == 1) begin : g_first
-      always_ff @(posedge stage_clk[stage]) begin
-        held <= bypass;
-      end
-    end else begin : g_next
-      always_ff @(posedge stage_clk[stage]) begin
-        held <= bypass_carry[stage-1];
-      end
-    end
-
-    assign bypass_carry[stage] = held;
-  end
-
   // STAGE 22: LUMA AND COLOR DIFFERENCES
   // U = B - Y and V = R - Y are formed as their own weighted sums, (4096 B - S + 2047) >>> 12 with S the luma sum
   // before rounding, so they do not wait for Y. The results are exactly those of the subtraction.
@@ -213,8 +187,8 @@ module key_secondary
   logic signed [29:0] diff_u_sum;
   logic signed [29:0] diff_v_sum;
   logic signed [15:0] luma;
-  logic signed [17:0] diff_u;
-  logic signed [17:0] diff_v;
+  logic signed [16:0] diff_u;
+  logic signed [16:0] diff_v;
 
   assign red_in = data_in[2];
   assign green_in = data_in[1];
@@ -225,8 +199,8 @@ module key_secondary
 
   always_ff @(posedge stage_clk[0]) begin
     luma <= luma_sum[27:12];
-    diff_u <= diff_u_sum[29:12];
-    diff_v <= diff_v_sum[29:12];
+    diff_u <= diff_u_sum[28:12];
+    diff_v <= diff_v_sum[28:12];
   end
 
   // STAGE 23: HUE AXIS PROJECTION, CHROMA, LUMA EDGE
@@ -251,8 +225,8 @@ module key_secondary
   logic [17:0] chroma_sum;
   logic [14:0] chroma;
 
-  assign abs_u = diff_u[17] ? 17'(-diff_u) : 17'(diff_u);
-  assign abs_v = diff_v[17] ? 17'(-diff_v) : 17'(diff_v);
+  assign abs_u = diff_u[16] ? 17'(-diff_u) : 17'(diff_u);
+  assign abs_v = diff_v[16] ? 17'(-diff_v) : 17'(diff_v);
   assign chroma_large = abs_u > abs_v ? abs_u : abs_v;
   assign chroma_small = abs_u > abs_v ? abs_v : abs_u;
   assign chroma_sum = 18'(chroma_large) + 18'(chroma_small >> 1);
@@ -273,13 +247,18 @@ module key_secondary
     luma_excess <= clamp_excess(20'(luma_above < luma_below ? luma_above : luma_below));
   end
 
-  // STAGE 24: HUE WIDTH HALF PRODUCTS, SATURATION EDGE, LUMA WINDOW
-  logic signed [25:0] width_low;
-  logic signed [24:0] width_high;
+  // STAGE 24: HUE WIDTH HALF PRODUCTS, SATURATION EDGE, LUMA WINDOW PRODUCT
+  // The low half product's bits below 7 are dropped, because nothing added later reaches them. The luma window's
+  // product is clamped in the next stage.
+  logic signed [24:0] width_product;
+  logic signed [17:0] width_low;
+  logic signed [23:0] width_high;
   logic [16:0] abs_across;
 
+  assign width_product = along * $signed({1'b0, hue_width[6:0]});
+
   always_ff @(posedge stage_clk[2]) begin
-    width_low <= along * $signed({1'b0, hue_width[6:0]});
+    width_low <= width_product[24:7];
     width_high <= along * $signed({1'b0, hue_width[12:7]});
     abs_across <= across[17] ? 17'(-across) : 17'(across);
   end
@@ -287,30 +266,32 @@ module key_secondary
   logic signed [16:0] sat_above;
   logic signed [16:0] sat_below;
   logic [12:0] sat_excess;
-  logic [12:0] luma_weight;
+  logic [24:0] luma_product;
+  logic [16:0] luma_scaled;
 
   assign sat_above = $signed({2'b0, chroma}) - $signed({2'b0, sat_lo});
   assign sat_below = $signed({2'b0, sat_hi}) - $signed({2'b0, chroma});
+  assign luma_product = luma_excess * luma_soft;
 
   always_ff @(posedge stage_clk[2]) begin
     sat_excess <= clamp_excess(20'(sat_above < sat_below ? sat_above : sat_below));
-    luma_weight <= window_weight(luma_excess, luma_soft, luma_window_on);
+    luma_scaled <= luma_product[24:8];
   end
 
-  // STAGE 25: HUE EDGE, SATURATION WINDOW
-  logic signed [30:0] width_sum;
-  logic signed [19:0] hue_edge;
+  // STAGE 25: HUE EDGE, SATURATION WINDOW, LUMA WINDOW CLAMP
+  logic signed [24:0] width_sum;
+  logic signed [20:0] hue_edge;
   logic [12:0] hue_excess;
   logic [12:0] sat_weight;
-  logic [12:0] luma_weight_carry;
+  logic [12:0] luma_weight;
 
-  assign width_sum = (31'(width_high) <<< 7) + 31'(width_low);
-  assign hue_edge = 20'($signed(width_sum[30:12])) - $signed({3'b0, abs_across});
+  assign width_sum = 25'(width_high) + 25'(width_low);
+  assign hue_edge = 21'(width_sum >>> 5) - $signed({4'b0, abs_across});
 
   always_ff @(posedge stage_clk[3]) begin
-    hue_excess <= clamp_excess(hue_edge);
+    hue_excess <= clamp_excess(20'(hue_edge));
     sat_weight <= window_weight(sat_excess, sat_soft, sat_window_on);
-    luma_weight_carry <= luma_weight;
+    luma_weight <= clamp_weight(luma_scaled, luma_window_on);
   end
 
   // STAGE 26: HUE WINDOW, LUMA BY SATURATION
@@ -318,7 +299,7 @@ module key_secondary
   logic [12:0] hue_weight;
   logic [12:0] pair_key;
 
-  assign pair_product = luma_weight_carry * sat_weight + 26'd2048;
+  assign pair_product = luma_weight * sat_weight + 26'd2048;
 
   always_ff @(posedge stage_clk[4]) begin
     hue_weight <= window_weight(hue_excess, hue_soft, hue_window_on);
@@ -336,79 +317,71 @@ module key_secondary
   end
 
   // SECONDARY AND BLEND, PER CHANNEL
+  // The secondary is formed late, in stages 25 to 27, so that its difference to the pixel reaches the blend
+  // without being carried.
   pix_rgb_t result;
 
   for (genvar ch = 0; ch < 3; ch++) begin : g_channel
 
-    // Stage 22: gain half products
-    logic signed [15:0] x;
-    logic signed [23:0] gain_low;
-    logic signed [23:0] gain_high;
+    // Stage 25: gain half products
+    logic signed [15:0] x_gain;
+    logic signed [22:0] gain_product;
+    logic signed [15:0] gain_low;
+    logic signed [22:0] gain_high;
 
-    assign x = data_in[ch];
+    assign x_gain = pixel[2][ch];
+    assign gain_product = x_gain * $signed({1'b0, sec_gain[ch][6:0]});
 
-    always_ff @(posedge stage_clk[0]) begin
-      gain_low <= x * $signed({1'b0, sec_gain[ch][6:0]});
-      gain_high <= x * $signed({1'b0, sec_gain[ch][13:7]});
+    always_ff @(posedge stage_clk[3]) begin
+      gain_low <= gain_product[22:7];
+      gain_high <= x_gain * $signed({1'b0, sec_gain[ch][13:7]});
     end
 
-    // Stage 23: gain sum and lift
-    logic signed [30:0] gain_sum;
+    // Stage 26: gain sum and lift
+    logic signed [23:0] gain_sum;
     logic signed [19:0] lifted;
     logic signed [15:0] secondary;
 
-    assign gain_sum = (31'(gain_high) <<< 7) + 31'(gain_low) + 31'sd2048;
-    assign lifted = 20'($signed(gain_sum[30:12])) + 20'($signed(sec_lift[ch]));
+    assign gain_sum = 24'(gain_high) + 24'(gain_low) + 24'sd16;
+    assign lifted = 20'(gain_sum >>> 5) + 20'($signed(sec_lift[ch]));
 
-    always_ff @(posedge stage_clk[1]) begin
+    always_ff @(posedge stage_clk[4]) begin
       secondary <= sat16(lifted);
     end
 
-    // Stage 24: difference to the pixel, carried to the blend
-    logic signed [16:0] delta [2:5];
-    logic signed [15:0] x_stage1;
+    // Stage 27: difference to the pixel
+    logic signed [16:0] delta;
 
-    assign x_stage1 = pixel[1][ch];
-
-    for (genvar stage = 2; stage < 6; stage++) begin : g_delta_carry
-      logic signed [16:0] held;
-
-      if (stage == 2) begin : g_first
-        always_ff @(posedge stage_clk[stage]) begin
-          held <= 17'(secondary) - 17'(x_stage1);
-        end
-      end else begin : g_next
-        always_ff @(posedge stage_clk[stage]) begin
-          held <= delta[stage-1];
-        end
-      end
-
-      assign delta[stage] = held;
+    always_ff @(posedge stage_clk[5]) begin
+      delta <= 17'(secondary) - 17'(pixel[4][ch]);
     end
 
     // Stage 28: blend half products
+    // The low half product's bits below 9 are dropped, because nothing added later reaches them.
     logic [8:0] delta_low;
     logic signed [7:0] delta_high;
-    logic [21:0] blend_low;
-    logic signed [21:0] blend_high;
+    logic [20:0] blend_product;
+    logic [11:0] blend_low;
+    logic signed [19:0] blend_high;
 
-    assign delta_low = delta[5][8:0];
-    assign delta_high = delta[5][16:9];
+    assign delta_low = delta[8:0];
+    assign delta_high = delta[16:9];
+    assign blend_product = key * delta_low;
 
     always_ff @(posedge stage_clk[6]) begin
-      blend_low <= key * delta_low;
+      blend_low <= blend_product[20:9];
       blend_high <= $signed({1'b0, key}) * delta_high;
     end
 
-    // Stage 29: blend sum, output select
-    logic signed [15:0] x_stage6;
-    logic signed [30:0] blend_sum;
+    // Stage 29: blend sum
+    logic signed [15:0] x_blend;
+    logic signed [22:0] blend_sum;
 
-    assign x_stage6 = pixel[6][ch];
-    assign blend_sum = (31'(x_stage6) <<< 12) + (31'(blend_high) <<< 9) + $signed({9'b0, blend_low}) + 31'sd2048;
+    assign x_blend = pixel[6][ch];
+    assign blend_sum = (23'(x_blend) <<< 3) + 23'(blend_high) + $signed({11'b0, blend_low}) + 23'sd4;
 
     always_ff @(posedge stage_clk[7]) begin
-      result[ch] <= bypass_carry[6] ? x_stage6 : sat16(20'($signed(blend_sum[30:12])));
+      result[ch] <= sat16(20'(blend_sum >>> 3));
     end
 
   end
@@ -437,13 +410,18 @@ module key_secondary
     return edge_distance[12:0];
   endfunction
 
+  // Weight from the product of edge distance and softness, shifted right by 8
+  function automatic logic [12:0] clamp_weight(input logic [16:0] scaled, input logic enable);
+    if (!enable || scaled > 17'd4096) begin
+      return 13'd4096;
+    end
+    return scaled[12:0];
+  endfunction
+
   function automatic logic [12:0] window_weight(input logic [12:0] excess, input logic [11:0] softness, input logic enable);
     logic [24:0] product;
     product = excess * softness;
-    if (!enable || product[24:8] > 17'd4096) begin
-      return 13'd4096;
-    end
-    return product[20:8];
+    return clamp_weight(product[24:8], enable);
   endfunction
 
 endmodule

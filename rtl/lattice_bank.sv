@@ -1,4 +1,4 @@
-// One lattice bank: the memory macro, its read register and the node slot select.
+// One lattice bank: the memory macro, the node slot select and the read register.
 module lattice_bank
   import cc_pkg::*;
 (
@@ -9,9 +9,9 @@ module lattice_bank
   input  logic                      chip_enable,
   input  logic                      write_enable,
   input  logic [LATTICE_WORD_W-1:0] write_data,
-  input  logic [1:0]                slot,           // slot of the word in the read register
-  output logic [NODE_BITS-1:0]      node,
-  output logic [LATTICE_WORD_W-1:0] word
+  input  logic [1:0]                slot,           // slot of the node in the word being read
+  output logic [NODE_BITS-1:0]      node,           // read register
+  output logic [LATTICE_WORD_W-1:0] word            // macro output, for the loader's readback
 );
 
   // MACRO
@@ -25,6 +25,19 @@ module lattice_bank
     .clk(clk),
     .ce_in(chip_enable)
   );
+
+  assign word = read_data[LATTICE_WORD_W-1:0];
+
+  // SLOT SELECT
+  logic [NODE_BITS-1:0] slot_node;
+
+  always_comb begin
+    case (slot)
+      2'd0: slot_node = word[NODE_BITS-1:0];
+      2'd1: slot_node = word[2*NODE_BITS-1:NODE_BITS];
+      default: slot_node = word[3*NODE_BITS-1:2*NODE_BITS];
+    endcase
+  end
 
   // READ REGISTER
   // The macro output is undefined after a cycle without a read, so the register only loads after one.
@@ -47,16 +60,7 @@ module lattice_bank
   );
 
   always_ff @(posedge read_clk) begin
-    word <= read_data[LATTICE_WORD_W-1:0];
-  end
-
-  // SLOT SELECT
-  always_comb begin
-    case (slot)
-      2'd0: node = word[NODE_BITS-1:0];
-      2'd1: node = word[2*NODE_BITS-1:NODE_BITS];
-      default: node = word[3*NODE_BITS-1:2*NODE_BITS];
-    endcase
+    node <= slot_node;
   end
 
 endmodule

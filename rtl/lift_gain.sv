@@ -49,12 +49,14 @@ module lift_gain
   assign tok_next_out = tok_stage[0];
 
   // ACTIVE PARAMETERS
+  // A bypassed unit loads unity gain and zero lift, which pass every pixel unchanged. Both stages multiply by the
+  // gain, so each has its own copy, loaded with the token at its input.
   logic input_load;         // logic on the beat at the unit's input
   logic first_load;         // logic on the beat in the first register
   logic input_load_clk;
   logic first_load_clk;
-  logic bypass;
-  logic [2:0][13:0] gain;
+  logic [2:0][13:0] gain_input;
+  logic [2:0][13:0] gain_first;
   logic [2:0][15:0] lift;
 
   assign input_load = tok_next_in | load_now;
@@ -76,19 +78,19 @@ module lift_gain
 
   always_ff @(posedge input_load_clk) begin
     if (rst) begin
-      bypass <= CONTROL_RESET.lift_gain_bypass;
-      gain <= {3{14'd4096}};
+      gain_input <= {3{14'd4096}};
     end else begin
-      bypass <= shadow_bypass;
-      gain <= shadow.gain;
+      gain_input <= shadow_bypass ? {3{14'd4096}} : shadow.gain;
     end
   end
 
   always_ff @(posedge first_load_clk) begin
     if (rst) begin
+      gain_first <= {3{14'd4096}};
       lift <= '0;
     end else begin
-      lift <= shadow.lift;
+      gain_first <= shadow_bypass ? {3{14'd4096}} : shadow.gain;
+      lift <= shadow_bypass ? '0 : shadow.lift;
     end
   end
 
@@ -109,42 +111,37 @@ module lift_gain
     .gated_clk(stage_clk[1])
   );
 
-  // BYPASS ALONG THE BEAT
-  logic bypass_1;
-
-  always_ff @(posedge stage_clk[0]) begin
-    bypass_1 <= bypass;
-  end
-
   // CHANNELS
+  // x * a is split at bit 8 of x. The low byte's product is formed first and its bits below 8 are dropped, because
+  // nothing added later reaches them.
   for (genvar ch = 0; ch < 3; ch++) begin : g_channel
 
-    // Half products, with unity gain when bypassed
-    logic [13:0] gain_used;
-    logic signed [22:0] low;
-    logic signed [22:0] high;
+    // Stage 11: low byte product
+    logic [7:0] x_low;
+    logic [21:0] low_product;
+    logic [13:0] low;
+    logic signed [7:0] x_high;
 
-    assign gain_used = bypass ? 14'd4096 : gain[ch];
+    assign x_low = data_in[ch][7:0];
+    assign low_product = x_low * gain_input[ch];
 
     always_ff @(posedge stage_clk[0]) begin
-      low <= $signed(data_in[ch]) * $signed({1'b0, gain_used[6:0]});
-      high <= $signed(data_in[ch]) * $signed({1'b0, gain_used[13:7]});
+      low <= low_product[21:8];
+      x_high <= data_in[ch][15:8];
     end
 
-    // Sum, round, lift and saturate
-    logic signed [15:0] lift_used;
-    logic signed [30:0] sum;
-    logic signed [18:0] value;
+    // Stage 12: high byte product, lift, round and saturate
+    logic signed [24:0] sum;
+    logic signed [20:0] value;
     logic signed [15:0] result;
 
-    assign lift_used = bypass_1 ? 16'sd0 : $signed(lift[ch]);
-    assign sum = (31'(high) <<< 7) + 31'(low) + (31'(lift_used) <<< 12) + 31'sd2048;
-    assign value = sum[30:12];
+    assign sum = 25'(x_high * $signed({1'b0, gain_first[ch]})) + 25'(low) + 25'($signed({lift[ch], 4'd8}));
+    assign value = 21'(sum >>> 4);
 
     always_ff @(posedge stage_clk[1]) begin
-      if (value > 19'sd32767) begin
+      if (value > 21'sd32767) begin
         result <= 16'sh7fff;
-      end else if (value < -19'sd32768) begin
+      end else if (value < -21'sd32768) begin
         result <= 16'sh8000;
       end else begin
         result <= value[15:0];

@@ -30,6 +30,7 @@ module loader_core
   output logic [LATTICE_WORD_W-1:0] lat_wdata,
   input  logic [1:0]                lat_done,
   input  logic [1:0]                lat_dropped,
+  input  logic [1:0]                lat_rdata_load,
   input  logic [1:0][LATTICE_WORD_W-1:0] lat_rdata
 );
 
@@ -46,7 +47,21 @@ module loader_core
   assign lat_class = access_class;
   assign lat_word = access_word;
   assign lat_wdata = access_wdata;
-  assign result_rdata = lat_rdata[access_lane];
+
+  // READBACK REGISTER
+  // A read goes to one lane only, so both lanes share the register that takes its word from the macro output.
+  logic readback_clk;
+
+  clock_gate u_readback_gate (
+    .clk(clk),
+    .enable(|lat_rdata_load),
+    .test_enable(scan_en),
+    .gated_clk(readback_clk)
+  );
+
+  always_ff @(posedge readback_clk) begin
+    result_rdata <= lat_rdata_load[1] ? lat_rdata[1] : lat_rdata[0];
+  end
 
   // STATE
   typedef enum logic [1:0] {

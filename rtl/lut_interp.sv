@@ -26,6 +26,7 @@ module lut_interp
   input  logic [LATTICE_WORD_W-1:0] lat_wdata,
   output logic                      lat_done,
   output logic                      lat_dropped,
+  output logic                      lat_rdata_load,   // lat_rdata holds the word read
   output logic [LATTICE_WORD_W-1:0] lat_rdata
 );
 
@@ -159,10 +160,19 @@ module lut_interp
   logic [BANKS-1:0] chip_enable;
   logic [BANKS-1:0] write_enable;
   logic [BANKS-1:0][RAM_ADDR_W-1:0] bank_addr;
-  logic [BANKS-1:0][1:0] slot_next;
   logic [BANKS-1:0][NODE_BITS-1:0] bank_node;
   logic [BANKS-1:0][LATTICE_WORD_W-1:0] bank_word;
-  logic [BANKS-1:0][1:0] slot [3];
+  logic [BANKS-1:0][1:0] bank_slot;
+
+  // The node slot depends only on the blue half coordinate, so the classes of one blue parity share it.
+  logic [1:0][3:0] half_blue;
+  logic [1:0][1:0] slot_next;
+  logic [1:0][1:0] slot;
+
+  assign half_blue[1] = 4'(index[0] >> 1);
+  assign half_blue[0] = 4'((5'(index[0]) + 5'd1) >> 1);
+  assign slot_next[1] = 2'(half_blue[1] % 4'd3);
+  assign slot_next[0] = 2'(half_blue[0] % 4'd3);
 
   for (genvar c = 0; c < BANKS; c++) begin : g_bank
 
@@ -175,9 +185,8 @@ module lut_interp
 
     assign half_r = CLASS[2] ? 4'(index[2] >> 1) : 4'((5'(index[2]) + 5'd1) >> 1);
     assign half_g = CLASS[1] ? 4'(index[1] >> 1) : 4'((5'(index[1]) + 5'd1) >> 1);
-    assign half_b = CLASS[0] ? 4'(index[0] >> 1) : 4'((5'(index[0]) + 5'd1) >> 1);
+    assign half_b = half_blue[CLASS[0]];
     assign pixel_addr = (8'(half_r) * 8'd9 + 8'(half_g)) * 8'd3 + 8'(half_b / 4'd3);
-    assign slot_next[c] = 2'(half_b % 4'd3);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -193,6 +202,11 @@ module lut_interp
       bank_addr[c] <= request_go ? request_word : pixel_addr;
     end
 
+    // Each bank keeps its own copy of the slot for the select at its macro output.
+    always_ff @(posedge stage_clk[1]) begin
+      bank_slot[c] <= slot[CLASS[0]];
+    end
+
     lattice_bank u_bank (
       .clk(clk),
       .rst(rst),
@@ -201,7 +215,7 @@ module lut_interp
       .chip_enable(chip_enable[c]),
       .write_enable(write_enable[c]),
       .write_data(request_data),
-      .slot(slot[2][c]),
+      .slot(bank_slot[c]),
       .node(bank_node[c]),
       .word(bank_word[c])
     );
@@ -210,18 +224,18 @@ module lut_interp
 
   // CARRIED BEAT
   // The pass-through pixel and the lattice enable serve the output select, the fractions and index parities the
-  // vertex sort, the slots the node select. Index k is the copy in register k.
+  // vertex sort. Index k is the copy in register k.
   pix_rgb_t pixel [STAGES-1];
   logic enable_carry [STAGES-1];
-  logic [2:0][9:0] fraction [4];
-  logic [2:0] parity [4];
+  logic [2:0][9:0] fraction [3];
+  logic [2:0] parity [3];
 
   always_ff @(posedge stage_clk[0]) begin
     pixel[0] <= data_in;
     enable_carry[0] <= lattice_enable;
     fraction[0] <= fraction_next;
     parity[0] <= {index[2][0], index[1][0], index[0][0]};
-    slot[0] <= slot_next;
+    slot <= slot_next;
   end
 
   for (genvar stage = 1; stage < STAGES - 1; stage++) begin : g_carry
@@ -237,7 +251,7 @@ module lut_interp
     assign enable_carry[stage] = enable_held;
   end
 
-  for (genvar stage = 1; stage < 4; stage++) begin : g_sort_carry
+  for (genvar stage = 1; stage < 3; stage++) begin : g_sort_carry
     logic [2:0][9:0] fraction_held;
     logic [2:0] parity_held;
 
@@ -250,26 +264,9 @@ module lut_interp
     assign parity[stage] = parity_held;
   end
 
-  for (genvar stage = 1; stage < 3; stage++) begin : g_slot_carry
-    logic [BANKS-1:0][1:0] slot_held;
+  // STAGE 31: MACRO READ, STAGE 32: NODE SELECT AND READ REGISTERS (in lattice_bank)
 
-    always_ff @(posedge stage_clk[stage]) begin
-      slot_held <= slot[stage-1];
-    end
-
-    assign slot[stage] = slot_held;
-  end
-
-  // STAGE 31: MACRO READ, STAGE 32: READ REGISTERS (in lattice_bank)
-
-  // STAGE 33: NODE SELECT
-  logic [BANKS-1:0][NODE_BITS-1:0] node;
-
-  always_ff @(posedge stage_clk[3]) begin
-    node <= bank_node;
-  end
-
-  // STAGE 34: VERTEX SORT
+  // STAGE 33: VERTEX SORT AND SELECT
   // Ties keep the order R, G, B. A tie gives the vertex between the two a weight of zero.
   logic [9:0] frac_r;
   logic [9:0] frac_g;
@@ -283,9 +280,9 @@ module lut_interp
   logic [9:0] second_frac;
   logic [9:0] third_frac;
 
-  assign frac_r = fraction[3][2];
-  assign frac_g = fraction[3][1];
-  assign frac_b = fraction[3][0];
+  assign frac_r = fraction[2][2];
+  assign frac_g = fraction[2][1];
+  assign frac_b = fraction[2][0];
   assign r_over_g = frac_r >= frac_g;
   assign r_over_b = frac_r >= frac_b;
   assign g_over_b = frac_g >= frac_b;
@@ -316,76 +313,115 @@ module lut_interp
   logic [2:0] class1;
   logic [2:0] class2;
   logic [3:0][NODE_BITS-1:0] vertex;
-  logic [9:0] frac1;
-  logic [9:0] frac2;
-  logic [9:0] frac3;
+  logic [9:0] frac1_3;
+  logic [9:0] frac2_3;
+  logic [9:0] frac3_3;
 
-  assign class0 = parity[3];
+  assign class0 = parity[2];
   assign class1 = class0 ^ first_step;
   assign class2 = class1 ^ second_step;
 
-  always_ff @(posedge stage_clk[4]) begin
-    vertex[0] <= node[class0];
-    vertex[1] <= node[class1];
-    vertex[2] <= node[class2];
-    vertex[3] <= node[~class0];
-    frac1 <= first_frac;
-    frac2 <= second_frac;
-    frac3 <= third_frac;
+  always_ff @(posedge stage_clk[3]) begin
+    vertex[0] <= bank_node[class0];
+    vertex[1] <= bank_node[class1];
+    vertex[2] <= bank_node[class2];
+    vertex[3] <= bank_node[~class0];
+    frac1_3 <= first_frac;
+    frac2_3 <= second_frac;
+    frac3_3 <= third_frac;
   end
 
-  // STAGE 35: WEIGHTS
-  logic [3:0][10:0] weight;
-  logic [3:0][NODE_BITS-1:0] vertex_carry;
+  // STAGES 34 TO 37: DIFFERENCES, PRODUCTS AND OUTPUT SELECT
+  // The weighted sum of the four vertices is formed as 1024 N0 + f1 (N1 - N0) + f2 (N2 - N1) + f3 (N3 - N2), which is
+  // the same integer. After each step the partial sum is 1024 times a weighted mean of vertices, so it fits 23 bits.
+  logic [9:0] frac1_4;
+  logic [9:0] frac2_4;
+  logic [9:0] frac3_4;
+  logic [9:0] frac2_5;
+  logic [9:0] frac3_5;
+  logic [9:0] frac3_6;
+
+  always_ff @(posedge stage_clk[4]) begin
+    frac1_4 <= frac1_3;
+    frac2_4 <= frac2_3;
+    frac3_4 <= frac3_3;
+  end
 
   always_ff @(posedge stage_clk[5]) begin
-    weight[0] <= 11'd1024 - 11'(frac1);
-    weight[1] <= 11'(frac1 - frac2);
-    weight[2] <= 11'(frac2 - frac3);
-    weight[3] <= 11'(frac3);
-    vertex_carry <= vertex;
+    frac2_5 <= frac2_4;
+    frac3_5 <= frac3_4;
   end
 
-  // STAGE 36 AND 37: PRODUCTS IN TWO HALVES, SUM
+  always_ff @(posedge stage_clk[6]) begin
+    frac3_6 <= frac3_5;
+  end
+
   pix_rgb_t result;
 
   for (genvar comp = 0; comp < 3; comp++) begin : g_component
     logic [3:0][NODE_W-1:0] level;
-    logic [20:0] low_next;
-    logic [19:0] high_next;
-    logic [20:0] low;
-    logic [19:0] high;
-    logic [27:0] sum;
 
     for (genvar vtx = 0; vtx < 4; vtx++) begin : g_level
-      assign level[vtx] = vertex_carry[vtx][comp*NODE_W +: NODE_W];
+      assign level[vtx] = vertex[vtx][comp*NODE_W +: NODE_W];
     end
 
-    assign low_next = weight[0] * level[0][6:0] + weight[1] * level[1][6:0]
-        + weight[2] * level[2][6:0] + weight[3] * level[3][6:0];
-    assign high_next = weight[0] * level[0][12:7] + weight[1] * level[1][12:7]
-        + weight[2] * level[2][12:7] + weight[3] * level[3][12:7];
+    // Stage 34: vertex differences
+    logic [NODE_W-1:0] base_4;
+    logic signed [NODE_W:0] step1_4;
+    logic signed [NODE_W:0] step2_4;
+    logic signed [NODE_W:0] step3_4;
+
+    always_ff @(posedge stage_clk[4]) begin
+      base_4 <= level[0];
+      step1_4 <= $signed({1'b0, level[1]}) - $signed({1'b0, level[0]});
+      step2_4 <= $signed({1'b0, level[2]}) - $signed({1'b0, level[1]});
+      step3_4 <= $signed({1'b0, level[3]}) - $signed({1'b0, level[2]});
+    end
+
+    // Stage 35: first vertex, first step and rounding
+    logic signed [25:0] sum1;
+    logic [22:0] partial_5;
+    logic signed [NODE_W:0] step2_5;
+    logic signed [NODE_W:0] step3_5;
+
+    assign sum1 = 26'($signed({1'b0, base_4, 10'd128})) + step1_4 * $signed({1'b0, frac1_4});
+
+    always_ff @(posedge stage_clk[5]) begin
+      partial_5 <= sum1[22:0];
+      step2_5 <= step2_4;
+      step3_5 <= step3_4;
+    end
+
+    // Stage 36: second step
+    logic signed [25:0] sum2;
+    logic [22:0] partial_6;
+    logic signed [NODE_W:0] step3_6;
+
+    assign sum2 = $signed({3'b0, partial_5}) + step2_5 * $signed({1'b0, frac2_5});
 
     always_ff @(posedge stage_clk[6]) begin
-      low <= low_next;
-      high <= high_next;
+      partial_6 <= sum2[22:0];
+      step3_6 <= step3_5;
     end
 
-    assign sum = (28'(high) << 7) + 28'(low) + 28'd128;
+    // Stage 37: third step and output select
+    logic signed [25:0] sum3;
+
+    assign sum3 = $signed({3'b0, partial_6}) + step3_6 * $signed({1'b0, frac3_6});
 
     always_ff @(posedge stage_clk[7]) begin
-      result[comp] <= enable_carry[6] ? $signed({1'b0, sum[22:8]}) : pixel[6][comp];
+      result[comp] <= enable_carry[6] ? $signed({1'b0, sum3[22:8]}) : pixel[6][comp];
     end
   end
 
   assign data_out = result;
 
   // LOADER COMPLETION
-  // Every request completes five cycles after its strobe, once a read word has reached the readback register.
+  // Every request completes five cycles after its strobe. A read word is at the macro output one cycle before that,
+  // for the loader's readback register.
   logic [3:0] done_stage;
   logic [3:0] dropped_stage;
-  logic [2:0] read_stage;
-  logic readback_clk;
+  logic [1:0] read_stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -395,20 +431,12 @@ module lut_interp
     end else begin
       done_stage <= {done_stage[2:0], request};
       dropped_stage <= {dropped_stage[2:0], request & ~request_go};
-      read_stage <= {read_stage[1:0], request_go & ~request_write};
+      read_stage <= {read_stage[0], request_go & ~request_write};
     end
   end
 
-  clock_gate u_readback_gate (
-    .clk(clk),
-    .enable(read_stage[2]),
-    .test_enable(scan_en),
-    .gated_clk(readback_clk)
-  );
-
-  always_ff @(posedge readback_clk) begin
-    lat_rdata <= bank_word[request_class];
-  end
+  assign lat_rdata_load = read_stage[1];
+  assign lat_rdata = bank_word[request_class];
 
   assign lat_done = done_stage[3];
   assign lat_dropped = dropped_stage[3];

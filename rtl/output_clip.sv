@@ -50,9 +50,9 @@ module output_clip
   assign tok_next_out = tok_stage[0];
 
   // ACTIVE PARAMETERS
+  // Bypassing the programmed range loads the range 0 to 4095, which passes every code.
   logic range_load;
   logic range_clk;
-  logic bypass;
   logic [CODE_W-1:0] range_lo;
   logic [CODE_W-1:0] range_hi;
 
@@ -67,13 +67,11 @@ module output_clip
 
   always_ff @(posedge range_clk) begin
     if (rst) begin
-      bypass <= CONTROL_RESET.clip_range_bypass;
       range_lo <= 12'd16;
       range_hi <= 12'd4079;
     end else begin
-      bypass <= shadow_bypass;
-      range_lo <= shadow.lo;
-      range_hi <= shadow.hi;
+      range_lo <= shadow_bypass ? 12'd0 : shadow.lo;
+      range_hi <= shadow_bypass ? 12'd4095 : shadow.hi;
     end
   end
 
@@ -95,6 +93,17 @@ module output_clip
     .gated_clk(out_clk)
   );
 
+  // RANGE LIMITS
+  // The code is compared with both limits and the fixed limits at once. Clamping to 16 to 4079 commutes with the
+  // choice among code, low limit and high limit, so each of the three is clamped before it is chosen.
+  logic range_empty;
+  logic [CODE_W-1:0] lo_legal;
+  logic [CODE_W-1:0] hi_legal;
+
+  assign range_empty = range_lo > range_hi;
+  assign lo_legal = range_lo < 12'd16 ? 12'd16 : (range_lo > 12'd4079 ? 12'd4079 : range_lo);
+  assign hi_legal = range_hi < 12'd16 ? 12'd16 : (range_hi > 12'd4079 ? 12'd4079 : range_hi);
+
   for (genvar ch = 0; ch < 3; ch++) begin : g_channel
 
     // Stage 38: round to code and saturate
@@ -110,14 +119,23 @@ module output_clip
     end
 
     // Stage 39: programmed range, sync codes, output register
-    logic [CODE_W-1:0] raised;
-    logic [CODE_W-1:0] ranged;
+    logic below_range;
+    logic above_range;
+    logic [CODE_W-1:0] code_legal;
     logic [CODE_W-1:0] legal;
     logic [CODE_W-1:0] out_code;
 
-    assign raised = code < range_lo ? range_lo : code;
-    assign ranged = bypass ? code : (raised > range_hi ? range_hi : raised);
-    assign legal = ranged < 12'd16 ? 12'd16 : (ranged > 12'd4079 ? 12'd4079 : ranged);
+    assign below_range = code < range_lo;
+    assign above_range = code > range_hi;
+    assign code_legal = code < 12'd16 ? 12'd16 : (code > 12'd4079 ? 12'd4079 : code);
+
+    always_comb begin
+      if (below_range) begin
+        legal = range_empty ? hi_legal : lo_legal;
+      end else begin
+        legal = above_range ? hi_legal : code_legal;
+      end
+    end
 
     always_ff @(posedge out_clk) begin
       out_code <= legal;

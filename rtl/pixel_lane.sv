@@ -46,6 +46,7 @@ module pixel_lane
   input  logic [LATTICE_WORD_W-1:0] lat_wdata,
   output logic                      lat_done,
   output logic                      lat_dropped,
+  output logic                      lat_rdata_load,
   output logic [LATTICE_WORD_W-1:0] lat_rdata
 );
 
@@ -299,6 +300,7 @@ module pixel_lane
     .lat_wdata(lat_wdata),
     .lat_done(lat_done),
     .lat_dropped(lat_dropped),
+    .lat_rdata_load(lat_rdata_load),
     .lat_rdata(lat_rdata)
   );
 

@@ -49,11 +49,11 @@ module range_norm
   assign tok_next_out = tok_stage[1];
 
   // ACTIVE PARAMETERS
+  // A bypassed unit loads a black level of 0 and a gain of 4096, which give 4 * c.
   logic input_load;         // logic on the beat at the unit's input
   logic first_load;         // logic on the beat in the first register
   logic input_load_clk;
   logic first_load_clk;
-  logic bypass;
   logic [2:0][11:0] black;
   logic [2:0][12:0] gain;
 
@@ -76,11 +76,9 @@ module range_norm
 
   always_ff @(posedge input_load_clk) begin
     if (rst) begin
-      bypass <= CONTROL_RESET.norm_bypass;
       black <= '0;
     end else begin
-      bypass <= shadow_bypass;
-      black <= shadow.black;
+      black <= shadow_bypass ? '0 : shadow.black;
     end
   end
 
@@ -88,7 +86,7 @@ module range_norm
     if (rst) begin
       gain <= {3{13'd4096}};
     end else begin
-      gain <= shadow.gain;
+      gain <= shadow_bypass ? {3{13'd4096}} : shadow.gain;
     end
   end
 
@@ -116,52 +114,38 @@ module range_norm
     .gated_clk(stage_clk[2])
   );
 
-  // BYPASS ALONG THE BEAT
-  logic bypass_1;
-
-  always_ff @(posedge stage_clk[0]) begin
-    bypass_1 <= bypass;
-  end
-
   // CHANNELS
   for (genvar ch = 0; ch < 3; ch++) begin : g_channel
 
     // Offset from black level
-    logic signed [12:0] offset_next;
     logic signed [12:0] offset;
 
-    // A bypassed unit passes 4 * c, made here as (c * 4096 + 512) >>> 10.
-    assign offset_next = bypass ? $signed({1'b0, data_in[ch]}) : $signed({1'b0, data_in[ch]}) - $signed({1'b0, black[ch]});
-
     always_ff @(posedge stage_clk[0]) begin
-      offset <= offset_next;
+      offset <= $signed({1'b0, data_in[ch]}) - $signed({1'b0, black[ch]});
     end
 
     // Half products
-    logic [12:0] gain_used;
-    logic signed [20:0] low_next;
-    logic signed [19:0] high_next;
-    logic signed [20:0] low;
-    logic signed [19:0] high;
+    // The low half product's bits below 7 are dropped, because nothing added later reaches them.
+    logic signed [19:0] low_product;
+    logic signed [12:0] low;
+    logic signed [18:0] high;
 
-    assign gain_used = bypass_1 ? 13'd4096 : gain[ch];
-    assign low_next = offset * $signed({1'b0, gain_used[6:0]});
-    assign high_next = offset * $signed({1'b0, gain_used[12:7]});
+    assign low_product = offset * $signed({1'b0, gain[ch][6:0]});
 
     always_ff @(posedge stage_clk[1]) begin
-      low <= low_next;
-      high <= high_next;
+      low <= low_product[19:7];
+      high <= offset * $signed({1'b0, gain[ch][12:7]});
     end
 
     // Sum and round
-    logic signed [26:0] sum;
+    logic signed [19:0] sum;
     logic signed [15:0] result;
 
-    assign sum = (27'(high) <<< 7) + 27'(low) + 27'sd512;
+    assign sum = 20'(high) + 20'(low) + 20'sd4;
 
-    // The sum stays within 2^25 for every code, black level and gain, so sat16 never clips and is left out.
+    // The sum stays within 2^18 for every code, black level and gain, so sat16 never clips and is left out.
     always_ff @(posedge stage_clk[2]) begin
-      result <= sum[25:10];
+      result <= sum[18:3];
     end
 
     assign data_out[ch] = result;

@@ -34,15 +34,15 @@ module shadow_registers
 );
 
   // WRITE DECODE
-  function automatic logic hit(input logic [15:0] target);
-    return write & (address == target);
+  function automatic logic hit(input logic strobe, input logic [15:0] at, input logic [15:0] target);
+    return strobe & (at == target);
   endfunction
 
   // CONTROL
   shadow_field #(.WIDTH(8), .RESET(CONTROL_RESET)) u_control (
     .ring_clk(ring_clk),
     .scan_en(scan_en),
-    .write(hit(ADDR_CONTROL)),
+    .write(hit(write, address, ADDR_CONTROL)),
     .defaults(defaults),
     .wdata(wdata[7:0]),
     .value(control)
@@ -55,7 +55,7 @@ module shadow_registers
     shadow_field #(.WIDTH(12), .RESET(12'd0)) u_norm_black (
       .ring_clk(ring_clk),
       .scan_en(scan_en),
-      .write(hit(ADDR_NORM_BLACK + 16'(k))),
+      .write(hit(write, address, ADDR_NORM_BLACK + 16'(k))),
       .defaults(defaults),
       .wdata(wdata[11:0]),
       .value(norm.black[2 - k])
@@ -64,7 +64,7 @@ module shadow_registers
     shadow_field #(.WIDTH(13), .RESET(13'd4096)) u_norm_gain (
       .ring_clk(ring_clk),
       .scan_en(scan_en),
-      .write(hit(ADDR_NORM_GAIN + 16'(k))),
+      .write(hit(write, address, ADDR_NORM_GAIN + 16'(k))),
       .defaults(defaults),
       .wdata(wdata[12:0]),
       .value(norm.gain[2 - k])
@@ -73,7 +73,7 @@ module shadow_registers
     shadow_field #(.WIDTH(16), .RESET(16'd0)) u_lift (
       .ring_clk(ring_clk),
       .scan_en(scan_en),
-      .write(hit(ADDR_LIFT + 16'(k))),
+      .write(hit(write, address, ADDR_LIFT + 16'(k))),
       .defaults(defaults),
       .wdata(wdata[15:0]),
       .value(lift_gain.lift[2 - k])
@@ -82,7 +82,7 @@ module shadow_registers
     shadow_field #(.WIDTH(14), .RESET(14'd4096)) u_gain (
       .ring_clk(ring_clk),
       .scan_en(scan_en),
-      .write(hit(ADDR_GAIN + 16'(k))),
+      .write(hit(write, address, ADDR_GAIN + 16'(k))),
       .defaults(defaults),
       .wdata(wdata[13:0]),
       .value(lift_gain.gain[2 - k])
@@ -91,7 +91,7 @@ module shadow_registers
     shadow_field #(.WIDTH(16), .RESET(16'd0)) u_sec_lift (
       .ring_clk(ring_clk),
       .scan_en(scan_en),
-      .write(hit(ADDR_SEC_LIFT + 16'(k))),
+      .write(hit(write, address, ADDR_SEC_LIFT + 16'(k))),
       .defaults(defaults),
       .wdata(wdata[15:0]),
       .value(key.sec_lift[2 - k])
@@ -100,7 +100,7 @@ module shadow_registers
     shadow_field #(.WIDTH(14), .RESET(14'd4096)) u_sec_gain (
       .ring_clk(ring_clk),
       .scan_en(scan_en),
-      .write(hit(ADDR_SEC_GAIN + 16'(k))),
+      .write(hit(write, address, ADDR_SEC_GAIN + 16'(k))),
       .defaults(defaults),
       .wdata(wdata[13:0]),
       .value(key.sec_gain[2 - k])
@@ -111,7 +111,7 @@ module shadow_registers
       shadow_field #(.WIDTH(14), .RESET((k == j) ? 14'd4096 : 14'd0)) u_coef (
         .ring_clk(ring_clk),
         .scan_en(scan_en),
-        .write(hit(ADDR_MATRIX + 16'(3 * k + j))),
+        .write(hit(write, address, ADDR_MATRIX + 16'(3 * k + j))),
         .defaults(defaults),
         .wdata(wdata[13:0]),
         .value(matrix.coef[2 - k][2 - j])
@@ -122,68 +122,68 @@ module shadow_registers
 
   // KEY WINDOWS
   shadow_field #(.WIDTH(16), .RESET(16'd0)) u_luma_lo (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_LUMA_LO)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_LUMA_LO)), .defaults(defaults),
     .wdata(wdata[15:0]), .value(key.luma_lo)
   );
 
   shadow_field #(.WIDTH(16), .RESET(16'd0)) u_luma_hi (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_LUMA_HI)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_LUMA_HI)), .defaults(defaults),
     .wdata(wdata[15:0]), .value(key.luma_hi)
   );
 
   shadow_field #(.WIDTH(12), .RESET(12'd0)) u_luma_soft (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_LUMA_SOFT)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_LUMA_SOFT)), .defaults(defaults),
     .wdata(wdata[11:0]), .value(key.luma_soft)
   );
 
   shadow_field #(.WIDTH(15), .RESET(15'd0)) u_sat_lo (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_SAT_LO)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_SAT_LO)), .defaults(defaults),
     .wdata(wdata[14:0]), .value(key.sat_lo)
   );
 
   shadow_field #(.WIDTH(15), .RESET(15'd0)) u_sat_hi (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_SAT_HI)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_SAT_HI)), .defaults(defaults),
     .wdata(wdata[14:0]), .value(key.sat_hi)
   );
 
   shadow_field #(.WIDTH(12), .RESET(12'd0)) u_sat_soft (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_SAT_SOFT)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_SAT_SOFT)), .defaults(defaults),
     .wdata(wdata[11:0]), .value(key.sat_soft)
   );
 
   shadow_field #(.WIDTH(13), .RESET(13'd0)) u_hue_cos (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_HUE_COS)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_HUE_COS)), .defaults(defaults),
     .wdata(wdata[12:0]), .value(key.hue_cos)
   );
 
   shadow_field #(.WIDTH(13), .RESET(13'd0)) u_hue_sin (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_HUE_SIN)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_HUE_SIN)), .defaults(defaults),
     .wdata(wdata[12:0]), .value(key.hue_sin)
   );
 
   shadow_field #(.WIDTH(13), .RESET(13'd0)) u_hue_width (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_HUE_WIDTH)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_HUE_WIDTH)), .defaults(defaults),
     .wdata(wdata[12:0]), .value(key.hue_width)
   );
 
   shadow_field #(.WIDTH(12), .RESET(12'd0)) u_hue_soft (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_HUE_SOFT)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_HUE_SOFT)), .defaults(defaults),
     .wdata(wdata[11:0]), .value(key.hue_soft)
   );
 
   shadow_field #(.WIDTH(3), .RESET(3'd0)) u_window_enable (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_WINDOW_ENABLE)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_WINDOW_ENABLE)), .defaults(defaults),
     .wdata(wdata[2:0]), .value(key.window_enable)
   );
 
   // OUTPUT CLIP
   shadow_field #(.WIDTH(12), .RESET(12'd16)) u_clip_lo (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_CLIP_LO)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_CLIP_LO)), .defaults(defaults),
     .wdata(wdata[11:0]), .value(clip.lo)
   );
 
   shadow_field #(.WIDTH(12), .RESET(12'd4079)) u_clip_hi (
-    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(ADDR_CLIP_HI)), .defaults(defaults),
+    .ring_clk(ring_clk), .scan_en(scan_en), .write(hit(write, address, ADDR_CLIP_HI)), .defaults(defaults),
     .wdata(wdata[11:0]), .value(clip.hi)
   );
 
@@ -295,10 +295,8 @@ module shadow_registers
 
   // READ MUX
   segment_t entry;
-  logic [3:0] matrix_index;
 
   assign entry = tables[(table_curve < 3'(CURVES)) ? table_curve : 3'd0][table_segment[SEG_IDX_W-1:0]];
-  assign matrix_index = 4'(address - ADDR_MATRIX);
 
   always_comb begin
     rdata = 32'd0;
@@ -343,10 +341,16 @@ module shadow_registers
       ADDR_LATTICE_READ_DATA + 16'd1: rdata = lattice_read_data[63:32];
       ADDR_LATTICE_READ_DATA + 16'd2: rdata = lattice_read_data[95:64];
       ADDR_LATTICE_READ_DATA + 16'd3: rdata = {11'd0, lattice_read_data[116:96]};
+      ADDR_MATRIX: rdata = 32'(signed'(matrix.coef[2][2]));
+      ADDR_MATRIX + 16'd1: rdata = 32'(signed'(matrix.coef[2][1]));
+      ADDR_MATRIX + 16'd2: rdata = 32'(signed'(matrix.coef[2][0]));
+      ADDR_MATRIX + 16'd3: rdata = 32'(signed'(matrix.coef[1][2]));
+      ADDR_MATRIX + 16'd4: rdata = 32'(signed'(matrix.coef[1][1]));
+      ADDR_MATRIX + 16'd5: rdata = 32'(signed'(matrix.coef[1][0]));
+      ADDR_MATRIX + 16'd6: rdata = 32'(signed'(matrix.coef[0][2]));
+      ADDR_MATRIX + 16'd7: rdata = 32'(signed'(matrix.coef[0][1]));
+      ADDR_MATRIX + 16'd8: rdata = 32'(signed'(matrix.coef[0][0]));
       default: begin
-        if ((address >= ADDR_MATRIX) & (address <= ADDR_MATRIX + 16'd8)) begin
-          rdata = 32'(signed'(matrix.coef[2 - matrix_index / 3][2 - matrix_index % 3]));
-        end
         if (table_hit) begin
           case (table_field)
             2'd0: rdata = {14'd0, entry.shift, entry.start};
