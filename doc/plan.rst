@@ -154,26 +154,27 @@ Size
 ----
 
 The plan expected about 50,000 instances. The first synthesis of the full RTL with 16 segments gave 127,782, and with
-8 segments 109,328 (runs/segments.rst). An ASAP7 flop with a positive output is a QN flop and an inverter, so each of the
-21,044 registers counts as about two instances. The count by unit, from ``make units`` (synthesis with the units kept as
-modules, 111,893 in all):
+8 segments 109,328 (runs/segments.rst). After the rework of the lattice read path and the arithmetic stages
+(runs/rtl-1.rst) synthesis gives 104,796 instances with 19,258 registers. An ASAP7 flop with a positive output is a QN
+flop and an inverter, so each register counts as about two instances. The count by unit, from ``make units``
+(synthesis with the units kept as modules, 108,077 in all):
 
 ======================= ============ ============ ====================================================
 Unit                    Per lane     Total        Contents
 ======================= ============ ============ ====================================================
-range normalization     1,957        3,914
-linearizer and gamma    12,996       25,992       two ``segment_curve`` units a lane, three evaluators each
-lift and gain           2,183        4,366
-balance matrix          5,244        10,488
-key and secondary       12,330       24,660
-3D-LUT interpolator     10,738       21,476       bank addressing, read registers, sort, weighting
-output clip             588          1,176
-lane registers          99           198          input register and sidebands
-shadow registers                     11,602       ring-side copies of every parameter and table
+range normalization     1,811        3,622
+linearizer and gamma    14,844       29,688       two ``segment_curve`` units a lane, three evaluators each
+lift and gain           2,200        4,400
+balance matrix          4,873        9,746
+key and secondary       11,327       22,654
+3D-LUT interpolator     8,586        17,172       bank addressing, node select, sort, weighting
+output clip             576          1,152
+lane registers          98           196          input register and sidebands
+shadow registers                     11,186       ring-side copies of every parameter and table
 active curve tables                  6,348        shared by both lanes
-ring, loader, commit                 1,632        ring node, lattice loader and commit handshake
+ring, loader, commit                 1,872        ring node, lattice loader and commit handshake
 top                                  41           reset synchronizers and port logic
-total                                111,893
+total                                108,077
 ======================= ============ ============ ====================================================
 
 Curve accuracy

@@ -11,6 +11,7 @@ Run                                 Commit     Stage        WNS (ps)    TNS (ps)
 synth-1 (:doc:`segments`)           <118ba2a   synthesis    not kept    not kept   n/a        n/a      n/a   not kept    127,782
 synth-2 (:doc:`segments`)           118ba2a    synthesis    n/a         n/a        n/a        n/a      n/a   36,640      109,328
 place-1 (:doc:`place-1`)            1b2d21e    placement    +59.3       0          not run    n/a      n/a   39,514      126,668
+synth-3 (:doc:`rtl-1`)              fb599a6    synthesis    n/a         n/a        n/a        n/a      n/a   not kept    104,796
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out.
