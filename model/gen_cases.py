@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import random
 import sys
 from pathlib import Path
@@ -32,6 +33,11 @@ ERROR = {name: 1 << index for index, name in enumerate(cc.ERROR_BITS)}
 NORM_BYPASS, LIN_BYPASS, LIFT_BYPASS, MATRIX_BYPASS, GAMMA_BYPASS, KEY_BYPASS, LATTICE_ENABLE, RANGE_BYPASS = (
     1 << k for k in range(8))
 ALL_BYPASSED = 0xBF
+
+# Idle clk cycles between the mark after a commit's status word and the start of frame that must load it. The mark is
+# set half a ring_clk cycle before the edge that takes the status word, and the load is only certain 10 clk cycles
+# after that edge.
+COMMIT_LEAD = 16
 
 # Time estimates for the watchdog, at the sign-off clock.
 CLK_NS = 0.941
@@ -410,6 +416,93 @@ def lift_gain_fields(gain, lift, control=ALL_BYPASSED & ~LIFT_BYPASS):
     return [(cc.ADDR_GAIN, list(gain)), (cc.ADDR_LIFT, list(lift)), (cc.ADDR_CONTROL, control)]
 
 
+# ROUNDING PROBES
+# Each probe stands in for one rounding of the model with a version that is an LSB or two off. The pixels whose output
+# a probe changes sit on that rounding's boundary, so they check it exactly.
+def segment_off(q_bias, r_bias):
+    def evaluate(entry, x):
+        u = cc.clamp((x - entry['start']) >> entry['shift'], -4096, 4095)
+        r = entry['slope'] + ((entry['curve'] * u + q_bias) >> 12)
+        return cc.sat16(entry['base'] + ((r * u + 2048 + r_bias) >> 12))
+    return 'evaluate_segment', evaluate
+
+
+def normalize_off(bias):
+    return 'normalize', lambda code, black, gain: cc.sat16(((code - black) * gain + 512 + bias) >> 10)
+
+
+def lift_gain_off(bias):
+    return 'lift_gain', lambda x, gain, lift: cc.sat16(((x * gain + 2048 + bias) >> 12) + lift)
+
+
+def matrix_off(bias):
+    def matrix(coef, y):
+        return [cc.sat16((coef[3 * o] * y[0] + coef[3 * o + 1] * y[1] + coef[3 * o + 2] * y[2] + 2048 + bias) >> 12)
+                for o in range(3)]
+    return 'balance_matrix', matrix
+
+
+def clip_off(bias):
+    def clip(v, bypass, low, high):
+        code = cc.clamp((v + 2 + bias) >> 2, 0, 4095)
+        code = code if bypass else min(max(code, low), high)
+        return min(max(code, 16), 4079)
+    return 'output_clip', clip
+
+
+CURVE_PROBES = ([segment_off(0, bias) for bias in (-2, -1, 1, 2)] + [segment_off(bias, 0) for bias in (-1, 1)] +
+                [lift_gain_off(bias) for bias in (-1, 1)] + [clip_off(bias) for bias in (-1, 1)])
+MATRIX_PROBES = [normalize_off(bias) for bias in (-1, 1)] + [matrix_off(bias) for bias in (-1, 1)]
+
+
+def probe_pixels(regs, lattice, pool, probes, per_probe, rng):
+    """Up to per_probe pixels of pool for each probe and channel where the probe changes the output."""
+    reference = [cc.process_pixel(regs, lattice, pixel) for pixel in pool]
+    chosen = []
+    for name, function in probes:
+        original = getattr(cc, name)
+        setattr(cc, name, function)
+        try:
+            changed = [cc.process_pixel(regs, lattice, pixel) for pixel in pool]
+        finally:
+            setattr(cc, name, original)
+        for channel in range(3):
+            hits = [pixel for pixel, expected, seen in zip(pool, reference, changed)
+                    if seen[channel] != expected[channel]]
+            chosen += rng.sample(hits, min(per_probe, len(hits)))
+    return chosen
+
+
+def both_lanes(pixels):
+    """Pixels paired so that each of them passes through both lanes."""
+    paired = []
+    for k, pixel in enumerate(pixels):
+        paired += [pixel, pixels[(k + 1) % len(pixels)]]
+    return paired
+
+
+def after_writes(case, fields):
+    """The shadow registers as they will be once fields are written."""
+    regs = case.shadow.copy()
+    for addr, values in fields:
+        for k, value in enumerate(values):
+            regs.write(addr + k, value)
+    return regs
+
+
+def commit_frame(case, fields, pixels, beats_per_line=32):
+    """Write fields, commit at frame and send pixels as the frame that loads them."""
+    case.write_fields(fields)
+    case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
+    armed = case.r_mark()
+    case.v_wait(armed)
+    case.v_idle(COMMIT_LEAD)
+    case.load()
+    loaded = case.v_frame(pixels, beats_per_line, mark_at=0)
+    case.r_wait(loaded)
+    case.wait_commit_done()
+
+
 # RUNS
 def run_ring(case):
     case.start()
@@ -442,6 +535,18 @@ def run_ring(case):
     case.write(cc.segment_address(5, 0), [0x0002_8000, 0x7FFF, 0x8000, 0xFFFF])
     case.read(cc.segment_address(5, 0), 4)
     case.r_idle(3)
+
+    # Every field of every segment table, then every register read a second time, since a read changes nothing
+    for curve_index in range(cc.CURVES):
+        case.write(cc.segment_address(curve_index, 0), [case.rng.getrandbits(32) for _ in range(4 * cc.SEGMENTS)])
+    for curve_index in range(cc.CURVES):
+        case.read(cc.segment_address(curve_index, 0), 4 * cc.SEGMENTS)
+    for addr, length in ((cc.ADDR_ID, 4), (cc.ADDR_CONTROL, 1), (cc.ADDR_NORM_BLACK, 3), (cc.ADDR_NORM_GAIN, 3),
+                         (cc.ADDR_LIFT, 3), (cc.ADDR_GAIN, 3), (cc.ADDR_MATRIX, 9), (cc.ADDR_LUMA_LO, 11),
+                         (cc.ADDR_SEC_LIFT, 3), (cc.ADDR_SEC_GAIN, 3), (cc.ADDR_CLIP_LO, 2)):
+        case.read(addr, length)
+    for curve_index in range(cc.CURVES):
+        case.read(cc.segment_address(curve_index, 0), 4 * cc.SEGMENTS, gap=curve_index % 2)
 
     # Addresses that hold no register, and read-only ones
     case.write(0x0004, [0x1234, 0x5678])
@@ -604,7 +709,7 @@ def run_commits(case):
     case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
     armed = case.r_mark()
     case.v_wait(armed)
-    case.v_idle(12)
+    case.v_idle(COMMIT_LEAD)
     case.load()
     loading = case.v_frame(case.random_pixels(128), 32, mark_at=3)
     case.r_wait(loading)
@@ -660,6 +765,29 @@ def run_commits(case):
     after = case.r_mark()
     case.v_wait(after)
     case.v_frame(case.random_pixels(64), 32)
+
+    # Core reset asserted 5 to 20 ns before the status word of an at-once commit, while STATUS.core_ready still reads
+    # 1: the commit is refused, or accepted and then aborted once the core is out of reset. It never loads.
+    for delay in (6, 13, 20):
+        case.r_wait(case.v_drain())
+        case.write_fields(lift_gain_fields((3000, 5000, 7000), (50, -50, 0), control))
+        racing = case.r_mark()
+        case.r_packet(cc.OP_COMMIT_AT_ONCE, 0, status_mask=FULL & ~cc.STATUS_REFUSED)
+        case.v_wait(racing)
+        case.v_idle(delay)
+        case.core_reset()
+        case.v_idle(30)
+        case.core_release()
+        case.v_idle(8)
+        released = case.v_mark()
+        case.r_wait(released)
+        case.pending = None
+        case.wait_settled()
+        case.read(cc.ADDR_ERRORS, masks=[FULL & ~(ERROR['commit_aborted'] | ERROR['commit_refused'])])
+        case.write(cc.ADDR_ERRORS, 0x7F)
+        after = case.r_mark()
+        case.v_wait(after)
+        case.v_frame(case.random_pixels(64), 32)
 
 
 def run_resets(case):
@@ -727,13 +855,20 @@ def run_resets(case):
 
 
 def lattice_function(r, g, b):
-    return (min(8191, 256 * r + 37 * g), 256 * g, max(0, 256 * b - 29 * r + 11 * g))
+    # The wobble makes the lattice far from linear, so that each tetrahedron of a cube gives its own result
+    wobble = (r * 37 + g * 101 + b * 59) * 97 % 256
+    return (min(8191, 256 * r + 37 * g + wobble), 256 * g + (wobble ^ 0x5A), max(0, 256 * b - 29 * r + 11 * g - wobble))
 
 
 def run_lattice(case):
     case.start()
     case.lattice.from_function(lattice_function)
-    pixels = case.random_pixels(2 * 192, 1024, 1791)
+    pixels = case.random_pixels(2 * 160, 1024, 1791)
+
+    # Fractions equal or within a few LSB of each other in every pair of channels, for the vertex sort
+    for _ in range(64):
+        low = case.rng.randint(4, 251)
+        pixels.append(tuple(256 * case.rng.randint(4, 6) + low + case.rng.randint(-4, 4) for _ in range(3)))
     words = lattice_words_for(pixels)
 
     # Load the words that the frames use, then read some back from both lanes
@@ -792,7 +927,7 @@ def run_lattice(case):
     case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
     disabling = case.r_mark()
     case.v_wait(disabling)
-    case.v_idle(12)
+    case.v_idle(COMMIT_LEAD)
     case.load()
     loaded = case.v_frame(case.random_pixels(64, 1024, 1791), 32, mark_at=10)
     case.r_wait(loaded)
@@ -802,22 +937,35 @@ def run_lattice(case):
     case.lattice_check(*words[2], 1)
     case.read(cc.ADDR_ERRORS)
 
-    # Core reset just after a lattice read starts: completed or dropped, the handshake returns to idle either way
-    case.r_packet(cc.OP_LATTICE_READ, cc.lattice_address(*words[3]))
-    reading = case.r_mark()
-    case.v_wait(reading)
-    case.v_idle(10)
-    case.core_reset()
-    case.v_idle(20)
-    case.core_release()
-    case.v_idle(8)
-    released = case.v_mark()
-    case.r_wait(released)
-    case.core_ready = True
-    case.r_poll(cc.ADDR_STATUS, FULL & ~READ_VALID, CORE_READY)
-    case.read(cc.ADDR_ERRORS, masks=[FULL & ~ERROR['lattice_dropped']])
-    case.write(cc.ADDR_ERRORS, 0x7F)
-    case.lattice_check(*words[3], 0)
+    # At-once commits enable and disable the lattice, STATUS follows and accesses are refused meanwhile
+    case.r_wait(case.v_drain())
+    for control in (ALL_BYPASSED | LATTICE_ENABLE, ALL_BYPASSED):
+        case.write(cc.ADDR_CONTROL, control)
+        ready = case.commit_at_once()
+        case.r_poll(cc.ADDR_STATUS, LATTICE_ENABLED, LATTICE_ENABLED if control & LATTICE_ENABLE else 0)
+        case.lattice_write(*words[5], refuse=bool(control & LATTICE_ENABLE))
+        case.v_wait(ready)
+        case.v_frame(pixels[:64], 32)
+        case.r_wait(case.v_drain())
+
+    # Core reset just after a lattice read starts, and once it has completed in the core but not yet in the ring:
+    # completed or dropped, the handshake returns to idle either way
+    for delay, word, lane in ((10, words[3], 0), (18, words[4], 1)):
+        case.r_packet(cc.OP_LATTICE_READ, cc.lattice_address(*word, lane))
+        reading = case.r_mark()
+        case.v_wait(reading)
+        case.v_idle(delay)
+        case.core_reset()
+        case.v_idle(20)
+        case.core_release()
+        case.v_idle(8)
+        released = case.v_mark()
+        case.r_wait(released)
+        case.core_ready = True
+        case.r_poll(cc.ADDR_STATUS, FULL & ~READ_VALID, CORE_READY)
+        case.read(cc.ADDR_ERRORS, masks=[FULL & ~ERROR['lattice_dropped']])
+        case.write(cc.ADDR_ERRORS, 0x7F)
+        case.lattice_check(*word, lane)
 
 
 def run_curves(case):
@@ -843,7 +991,7 @@ def run_curves(case):
             case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
             armed = case.r_mark()
             case.v_wait(armed)
-            case.v_idle(12)
+            case.v_idle(COMMIT_LEAD)
             case.load()
             previous = case.v_frame(sweep, 64, mark_at=40)
     case.r_wait(previous)
@@ -855,11 +1003,39 @@ def run_curves(case):
     case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
     armed = case.r_mark()
     case.v_wait(armed)
-    case.v_idle(12)
+    case.v_idle(COMMIT_LEAD)
     case.load()
     footroom = [(c, 271 - c, (c * 7) % 256) for c in range(16, 256)] + [(c, 15 - c, 8) for c in range(16)]
     footroom += case.random_pixels(512 - len(footroom), 0, 600)
-    case.v_frame(footroom, 64)
+    loaded = case.v_frame(footroom, 64, mark_at=0)
+    case.r_wait(loaded)
+    case.wait_commit_done()
+
+    # Rounding boundaries. Tables whose outputs stay within a quarter of the range feed a gain of four, so that an
+    # error of one LSB in a curve changes the output code. Range normalization with a gain of 1.0 and the lift step the
+    # curve inputs one LSB a code, over every window of 4096 inputs that the tables cover.
+    for index in range(3):
+        case.write_curve(index, probe_table(case.rng, -4096, 4096))
+        case.write_curve(3 + index, probe_table(case.rng, -4096, 16384))
+    every = [(c, (c * 1237 + 100) % 4096, (c * 2731 + 7) % 4096) for c in range(4096)]
+    amplify = [(cc.ADDR_GAIN, [16383] * 3), (cc.ADDR_LIFT, [0] * 3), (cc.ADDR_NORM_GAIN, [1024] * 3)]
+    rounding = [
+        (amplify + [(cc.ADDR_NORM_BLACK, [0] * 3),
+                    (cc.ADDR_CONTROL, [ALL_BYPASSED & ~(NORM_BYPASS | LIN_BYPASS | LIFT_BYPASS)])], CURVE_PROBES),
+        ([(cc.ADDR_NORM_BLACK, [4095] * 3)], CURVE_PROBES),
+    ]
+    for lift in (-4096, 0, 4096, 8192, 12288):
+        rounding.append(([(cc.ADDR_NORM_BLACK, [0] * 3), (cc.ADDR_GAIN, [4096] * 3), (cc.ADDR_LIFT, [lift] * 3),
+                          (cc.ADDR_WINDOW_ENABLE, [0]), (cc.ADDR_SEC_GAIN, [16383] * 3), (cc.ADDR_SEC_LIFT, [0] * 3),
+                          (cc.ADDR_CONTROL, [ALL_BYPASSED & ~(NORM_BYPASS | LIFT_BYPASS | GAMMA_BYPASS | KEY_BYPASS)])],
+                         CURVE_PROBES))
+    rounding.append(([(cc.ADDR_NORM_BLACK, [37, 300, 1000]), (cc.ADDR_NORM_GAIN, [4095, 5000, 7777]),
+                      (cc.ADDR_MATRIX, [3000, 900, -300, -700, 4500, 400, 250, -1000, 3900]),
+                      (cc.ADDR_CONTROL, [ALL_BYPASSED & ~(NORM_BYPASS | MATRIX_BYPASS)])], MATRIX_PROBES))
+    for fields, probes in rounding:
+        regs = after_writes(case, fields)
+        pixels = probe_pixels(regs, case.lattice, every, probes, 6, case.rng) + case.random_pixels(8)
+        commit_frame(case, fields, both_lanes(pixels))
 
 
 def run_clip(case):
@@ -893,6 +1069,20 @@ def run_clip(case):
     ready = case.commit_at_once()
     case.v_wait(ready)
     case.v_frame(every[::4], 128)
+
+    # Programmed ranges that are low, high, one code wide, inside the sync codes and empty, with every code near
+    # their limits
+    for low, high in ((16, 200), (250, 260), (1000, 1000), (3000, 2000), (0, 15), (4080, 4095), (4000, 4095), (9, 3),
+                      (case.rng.randint(0, 4095), case.rng.randint(0, 4095))):
+        case.write(cc.ADDR_CLIP_LO, [low, high])
+        done = case.v_drain()
+        case.r_wait(done)
+        ready = case.commit_at_once()
+        case.v_wait(ready)
+        codes = sorted({code for limit in (low, high) for code in range(limit - 24, limit + 25) if 0 <= code < 4096} |
+                       set(range(0, 4096, 64)))
+        case.v_frame([(code, codes[(k + 7) % len(codes)], codes[(k + 13) % len(codes)])
+                      for k, code in enumerate(codes + codes[:len(codes) % 2])], 32)
 
 
 def run_workload(case):
@@ -970,7 +1160,7 @@ def run_workload(case):
         pixels = frame_pixels[frame]
         beats = len(pixels) // 2
         for beat in range(beats):
-            if frame + 1 < frames and beat == beats - 12:
+            if frame + 1 < frames and beat == beats - COMMIT_LEAD - 2:
                 case.v_check(committed)
             case.v_beat(pixels[2 * beat], pixels[2 * beat + 1], tuser=int(beat == 0),
                         tlast=int(beat % beats_per_line == beats_per_line - 1))
@@ -983,6 +1173,15 @@ def random_table(rng):
     starts = sorted(rng.sample(range(-32768, 32768), cc.SEGMENTS))
     return [{'start': start, 'shift': rng.randint(0, 3), 'base': rng.randint(-32768, 32767),
              'slope': rng.randint(-32768, 32767), 'curve': rng.randint(-32768, 32767)} for start in starts]
+
+
+def probe_table(rng, low, high):
+    """Random segments over low .. high whose outputs stay between 0 and 4095. Every other segment is straight with an
+    odd slope, so that its products take every remainder modulo 4096."""
+    starts = [low] + sorted(rng.sample(range(low + 1, high), cc.SEGMENTS - 1))
+    return [{'start': start, 'shift': rng.choice((0, 0, 0, 1)), 'base': rng.randint(1000, 3000),
+             'slope': rng.randint(-250, 250) * 2 + 1, 'curve': (rng.randint(-250, 250) * 2 + 1) * (segment % 2)}
+            for segment, start in enumerate(starts)]
 
 
 def random_scalars(rng):
@@ -1022,13 +1221,65 @@ def run_units(case):
         case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
         armed = case.r_mark()
         case.v_wait(armed)
-        case.v_idle(12)
+        case.v_idle(COMMIT_LEAD)
         case.load()
         pixels = case.random_pixels(2 * 96)
         pixels[:4] = [(0, 0, 0), (4095, 4095, 4095), (0, 4095, 0), (4095, 0, 4095)]
         previous = case.v_frame(pixels, 48, mark_at=40)
     case.r_wait(previous)
     case.wait_commit_done()
+
+    # Each unit alone with moderate values, on pixels that leave unclipped, so that every parameter bit shows
+    for index in range(6):
+        case.write_curve(index, probe_table(case.rng, -4096, 16384))
+    for unit in (NORM_BYPASS, LIN_BYPASS, LIFT_BYPASS, MATRIX_BYPASS, GAMMA_BYPASS, KEY_BYPASS, KEY_BYPASS,
+                 RANGE_BYPASS):
+        fields = moderate_fields(case.rng, unit)
+        regs = after_writes(case, fields)
+        pixels = [pixel for pixel in case.random_pixels(2048)
+                  if all(16 < code < 4079 for code in cc.process_pixel(regs, case.lattice, pixel))][:88]
+        commit_frame(case, fields, both_lanes(pixels + case.random_pixels(8)), 48)
+
+    # Every unit but the curves on, then new values in every register while a frame streams and after it: video keeps
+    # the active values until the next commit
+    fields = [field for unit in (NORM_BYPASS, LIFT_BYPASS, MATRIX_BYPASS, KEY_BYPASS, RANGE_BYPASS)
+              for field in moderate_fields(case.rng, unit)[:-1]] + [(cc.ADDR_CONTROL, [LIN_BYPASS | GAMMA_BYPASS])]
+    regs = after_writes(case, fields)
+    pixels = [pixel for pixel in case.random_pixels(4096)
+              if all(16 < code < 4079 for code in cc.process_pixel(regs, case.lattice, pixel))]
+    commit_frame(case, fields, pixels[:128])
+    streaming = case.v_frame((pixels * 8)[:2 * 1024], 64, mark_at=0)
+    case.r_wait(streaming)
+    changed = random_scalars(case.rng)
+    changed[-1] = (cc.ADDR_CONTROL, [ALL_BYPASSED])
+    case.write_fields(changed)
+    case.write_curve(0, random_table(case.rng))
+    case.write_curve(5, random_table(case.rng))
+    written = case.r_mark()
+    case.v_wait(written)
+    case.v_frame(pixels[:128], 32)
+
+
+def moderate_fields(rng, unit):
+    """Values for one unit, every other one bypassed, that keep most outputs inside the legal range."""
+    def spread(low, high, count=3):
+        return [rng.randint(low, high) for _ in range(count)]
+    angle = rng.uniform(0, 2 * math.pi)
+    fields = {
+        NORM_BYPASS: [(cc.ADDR_NORM_BLACK, spread(0, 1500)), (cc.ADDR_NORM_GAIN, spread(1024, 8191))],
+        LIN_BYPASS: [],
+        LIFT_BYPASS: [(cc.ADDR_GAIN, spread(1024, 8000)), (cc.ADDR_LIFT, spread(-4000, 4000))],
+        MATRIX_BYPASS: [(cc.ADDR_MATRIX, [rng.randint(2000, 5000) if k % 4 == 0 else rng.randint(-1500, 1500)
+                                          for k in range(9)])],
+        GAMMA_BYPASS: [],
+        KEY_BYPASS: [(cc.ADDR_LUMA_LO, [rng.randint(0, 6000), rng.randint(8000, 14000), rng.randint(16, 600),
+                                         rng.randint(0, 1500), rng.randint(3000, 9000), rng.randint(16, 600),
+                                         round(4095 * math.cos(angle)), round(4095 * math.sin(angle)),
+                                         rng.randint(1000, 8191), rng.randint(16, 600), rng.randint(1, 7)]),
+                     (cc.ADDR_SEC_LIFT, spread(-3000, 3000)), (cc.ADDR_SEC_GAIN, spread(2048, 6000))],
+        RANGE_BYPASS: [(cc.ADDR_CLIP_LO, [rng.randint(16, 2000), rng.randint(2001, 4079)])],
+    }[unit]
+    return fields + [(cc.ADDR_CONTROL, [(ALL_BYPASSED | RANGE_BYPASS) & ~unit])]
 
 
 RUNS = {
