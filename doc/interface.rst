@@ -135,40 +135,40 @@ returns 0 and sets the address fault. The address of payload word *k* is ADDR + 
 ``shift`` in bits [17:16], ``start`` in [15:0] and bits [31:18] zero. All registers below 0x0080 and the segment tables are shadow registers in the
 ``ring_clk`` domain; the values that process video are their active copies in the ``clk`` domain, loaded by a commit.
 
-====================== ========= ======= ======== ========================================================
-Address                Name      Width   Reset    Description
-====================== ========= ======= ======== ========================================================
-0x0000                 ID        32      RO       0x4343_0001
-0x0001                 STATUS    6       RO       status bits, below
-0x0002                 ERRORS    7       0        sticky error flags, write 1 to clear
-0x0003                 CONFIG    16      RO       [7:0] SEGMENTS, [15:8] LATENCY (39)
-0x0010                 CONTROL   8       0xBF     unit bypasses and lattice enable, below
-0x0020 - 0x0022        NORM_BLACK u12    0        black level, R, G, B
-0x0024 - 0x0026        NORM_GAIN u13     4096     range gain, R, G, B
-0x0030 - 0x0032        LIFT      s16     0        primary lift, R, G, B
-0x0034 - 0x0036        GAIN      u14     4096     primary gain, R, G, B
-0x0040 - 0x0048        MATRIX    s14     identity balance matrix, row-major (0x0040 is R out from R in); 4096 on the diagonal
-0x0050                 LUMA_LO   s16     0        luma window lower edge
-0x0051                 LUMA_HI   s16     0        luma window upper edge
-0x0052                 LUMA_SOFT u12     0        luma window softness
-0x0053                 SAT_LO    u15     0        saturation window lower edge
-0x0054                 SAT_HI    u15     0        saturation window upper edge
-0x0055                 SAT_SOFT  u12     0        saturation window softness
-0x0056                 HUE_COS   s13     0        hue axis cosine, 1.0 = 4096
-0x0057                 HUE_SIN   s13     0        hue axis sine
-0x0058                 HUE_WIDTH u13     0        tangent of the hue half-width, 1.0 = 4096
-0x0059                 HUE_SOFT  u12     0        hue window softness
-0x005A                 WINDOW_ENABLE 3   0        [0] luma, [1] saturation, [2] hue window used
-0x0060 - 0x0062        SEC_LIFT  s16     0        secondary lift, R, G, B
-0x0064 - 0x0066        SEC_GAIN  u14     4096     secondary gain, R, G, B
-0x0070                 CLIP_LO   u12     16       lowest output code
-0x0071                 CLIP_HI   u12     4079     highest output code
-0x0080 - 0x0083        LATTICE_READ_DATA 32 RO    last lattice read, bits [31:0] to [116:96]
-0x1000 + 0x80 c + 4 s  SEG_START s16+u2  none     curve c, segment s: [15:0] start, [17:16] shift
-0x1001 + 0x80 c + 4 s  SEG_BASE  s16     none     base value
-0x1002 + 0x80 c + 4 s  SEG_SLOPE s16     none     slope
-0x1003 + 0x80 c + 4 s  SEG_CURVE s16     none     curvature
-====================== ========= ======= ======== ========================================================
+===================== ================= ====== ======== ===========================================================================
+Address               Name              Width  Reset    Description
+===================== ================= ====== ======== ===========================================================================
+0x0000                ID                32     RO       0x4343_0001
+0x0001                STATUS            6      RO       status bits, below
+0x0002                ERRORS            7      0        sticky error flags, write 1 to clear
+0x0003                CONFIG            16     RO       [7:0] SEGMENTS, [15:8] LATENCY (39)
+0x0010                CONTROL           8      0xBF     unit bypasses and lattice enable, below
+0x0020 - 0x0022       NORM_BLACK        u12    0        black level, R, G, B
+0x0024 - 0x0026       NORM_GAIN         u13    4096     range gain, R, G, B
+0x0030 - 0x0032       LIFT              s16    0        primary lift, R, G, B
+0x0034 - 0x0036       GAIN              u14    4096     primary gain, R, G, B
+0x0040 - 0x0048       MATRIX            s14    identity balance matrix, row-major (0x0040 is R out from R in); 4096 on the diagonal
+0x0050                LUMA_LO           s16    0        luma window lower edge
+0x0051                LUMA_HI           s16    0        luma window upper edge
+0x0052                LUMA_SOFT         u12    0        luma window softness
+0x0053                SAT_LO            u15    0        saturation window lower edge
+0x0054                SAT_HI            u15    0        saturation window upper edge
+0x0055                SAT_SOFT          u12    0        saturation window softness
+0x0056                HUE_COS           s13    0        hue axis cosine, 1.0 = 4096
+0x0057                HUE_SIN           s13    0        hue axis sine
+0x0058                HUE_WIDTH         u13    0        tangent of the hue half-width, 1.0 = 4096
+0x0059                HUE_SOFT          u12    0        hue window softness
+0x005A                WINDOW_ENABLE     3      0        [0] luma, [1] saturation, [2] hue window used
+0x0060 - 0x0062       SEC_LIFT          s16    0        secondary lift, R, G, B
+0x0064 - 0x0066       SEC_GAIN          u14    4096     secondary gain, R, G, B
+0x0070                CLIP_LO           u12    16       lowest output code
+0x0071                CLIP_HI           u12    4079     highest output code
+0x0080 - 0x0083       LATTICE_READ_DATA 32     RO       last lattice read, bits [31:0] to [116:96]
+0x1000 + 0x80 c + 4 s SEG_START         s16+u2 none     curve c, segment s: [15:0] start, [17:16] shift
+0x1001 + 0x80 c + 4 s SEG_BASE          s16    none     base value
+0x1002 + 0x80 c + 4 s SEG_SLOPE         s16    none     slope
+0x1003 + 0x80 c + 4 s SEG_CURVE         s16    none     curvature
+===================== ================= ====== ======== ===========================================================================
 
 Curve *c* is 0 to 2 for the linearizer's R, G and B and 3 to 5 for the gamma curve's R, G and B. Segment *s* runs from 0 to
 ``SEGMENTS`` - 1; addresses of higher segments hold no register. The segment tables have no reset value: they are
@@ -188,7 +188,8 @@ Bit Name               Meaning
 1   core_ready         the core is out of reset
 2   lattice_enabled    the active lattice enable is set
 3   lattice_read_valid LATTICE_READ_DATA holds the result of the last lattice read
-4   lattice_busy       a lattice access has been started and has not completed
+4   lattice_busy       a lattice access has been started and its handshake has not yet returned to idle; a read's
+                       lattice_read_valid can be set a few cycles before lattice_busy clears
 5   defaults_pending   a ring reset landed during a commit; the shadow registers take their defaults when it ends
 === ================== ======================================================================================
 
