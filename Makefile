@@ -22,8 +22,8 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tb/bench.mk
 
-.PHONY: all tech synth units floorplan pdn scan_swap global_place scan_stitch place equivalence \
-  ci-flow check-floorplan clean
+.PHONY: all tech synth units floorplan pdn scan_swap global_place scan_stitch place cts grt route \
+  final ir views picture equivalence ci-flow check-floorplan check-floorplan-flipped clean
 
 all: place
 
@@ -81,6 +81,48 @@ place: scan_stitch
 	  $(PNR_RUN) flow/detail_place.tcl)
 	@grep '^stage place' $(LOGS)/place.log || true
 
+cts: place
+	$(call stage,cts,$(FLOW_DIR)/place.def flow/cts.tcl $(FLOW_COMMON),$(PNR_RUN) flow/cts.tcl)
+	@grep -E '^stage cts:' $(LOGS)/cts.log || true
+
+grt: cts
+	$(call stage,grt,$(FLOW_DIR)/cts.def flow/global_route.tcl $(FLOW_COMMON),$(PNR_RUN) flow/global_route.tcl)
+	@grep -E '^(stage grt|grt):' $(LOGS)/grt.log || true
+
+route: grt
+	$(call stage,route,$(FLOW_DIR)/grt.def flow/route.tcl $(FLOW_COMMON),$(PNR_RUN) flow/route.tcl)
+	@grep -E '^(stage route|route):' $(LOGS)/route.log || true
+
+# FINAL LAYOUT AND VIEWS
+# The GDS merge and the picture run in KLayout, with scripts of their own in flow/.
+KLAYOUT := klayout
+
+final: route
+	$(call stage,final,$(FLOW_DIR)/route.def flow/final.tcl $(FLOW_COMMON),$(PNR_RUN) flow/final.tcl)
+	$(call stage,gds,$(FLOW_DIR)/final.def flow/merge_gds.py $(TECH_FILES),\
+	  $(KLAYOUT) -zz -r flow/merge_gds.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def \
+	  -rd gds_file=$(FLOW_DIR)/final.gds)
+	@grep '^merge_gds' $(LOGS)/gds.log
+
+ir: final
+	$(call stage,ir,$(FLOW_DIR)/final.def flow/ir_drop.tcl $(FLOW_COMMON),$(PNR_RUN) flow/ir_drop.tcl)
+	@grep '^ir:' $(LOGS)/ir.log
+
+# Each corner's Liberty view is written in a session that reads that corner alone.
+VIEW_INPUTS := $(FLOW_DIR)/final.def flow/views.tcl $(FLOW_COMMON)
+
+views: final
+	$(call stage,views_ss,$(VIEW_INPUTS),VIEW_CORNER=ss $(PNR_RUN) flow/views.tcl)
+	$(call stage,views_tt,$(VIEW_INPUTS),VIEW_CORNER=tt $(PNR_RUN) flow/views.tcl)
+	$(call stage,views_ff,$(VIEW_INPUTS),VIEW_CORNER=ff $(PNR_RUN) flow/views.tcl)
+	@ls $(FLOW_DIR)/views
+
+doc/layout.png: $(FLOW_DIR)/final.gds flow/picture.py
+	$(KLAYOUT) -zz -r flow/picture.py -rd gds_file=$(FLOW_DIR)/final.gds -rd png_file=$@
+
+picture: final
+	$(MAKE) doc/layout.png
+
 # CHECKS
 equivalence: scan_stitch
 	$(call stage,equivalence,$(FLOW_DIR)/scan_stitch.v $(RTL_FILES) $(EQUIV_RUN),\
@@ -97,8 +139,151 @@ check-floorplan: place
 	  { grep -E '^(FAIL|check)' $(LOGS)/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|check)' $(LOGS)/check_floorplan.log
 
+# The check must fail on the placed design with one north-row macro turned to R0.
+check-floorplan-flipped: place
+	$(PNR_RUN) tests/cases/flipped_macro.tcl > $(LOGS)/flipped_macro.log 2>&1
+	! CHECK_DB=$(FLOW_DIR)/tests/flipped_macro.odb $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan_flipped.log 2>&1
+	@grep -q '^FAIL: .* orientation R0, planned R180' $(LOGS)/check_floorplan_flipped.log
+	@grep -E '^(FAIL|check)' $(LOGS)/check_floorplan_flipped.log
+
 clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(LOGS) $(BUILD)/equivalence
+
+# SIGNOFF
+# make signoff builds the layout to GDS and its views, runs the sign-off command and then the
+# project's own checks of the targets that the command does not measure. Every check runs, and
+# the last line gives the command's verdict and the checks that failed.
+include tools/checks.mk
+
+CHECKS_DIR := $(BUILD)/checks
+FAULTS_DIR := $(CHECKS_DIR)/faults
+FINAL_DB := $(FLOW_DIR)/final.odb
+FINAL_NETLIST := $(FLOW_DIR)/final.v
+SCAN_CHAINS := $(FLOW_DIR)/scan_chains.tsv
+OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix rc_correlation stage_margins route_equivalence
+SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
+
+.PHONY: signoff own-checks check-slacks own-check-faults $(addprefix check-,$(OWN_CHECKS))
+
+signoff: final views
+	@mkdir -p $(CHECKS_DIR)
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --record 2>&1 | tee $(CHECKS_DIR)/signoff_run.log
+	@rm -f $(CHECKS_DIR)/own_checks.txt
+	-@$(MAKE) --no-print-directory -o final own-checks
+	@verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECKS_DIR)/signoff_run.log | tail -1); \
+	checks=$$(tail -1 $(CHECKS_DIR)/own_checks.txt 2>/dev/null); \
+	echo "signoff: $${verdict:-no verdict from the sign-off command}, $${checks:-own checks: no result}"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && grep -q '^own checks: all' $(CHECKS_DIR)/own_checks.txt
+
+# The layout is built by then, so the checks run without looking at its stages again. A check
+# that leaves no result line has failed.
+own-checks: final
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/*.result
+	-@$(MAKE) --no-print-directory -k -o final $(addprefix check-,$(OWN_CHECKS))
+	@passed=0; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  if grep -q "^$$check: PASS" $(CHECKS_DIR)/$$check.result 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed="$$failed $$check"; fi; \
+	done; \
+	if [ -z "$$failed" ]; then summary="own checks: all $$passed passed"; \
+	else summary="own checks: $$passed of $(words $(OWN_CHECKS)) passed, failed:$$failed"; fi; \
+	{ cat $(CHECKS_DIR)/*.result 2>/dev/null; echo "$$summary"; } > $(CHECKS_DIR)/own_checks.txt; \
+	tail -1 $(CHECKS_DIR)/own_checks.txt; \
+	[ -z "$$failed" ]
+
+# $(call own_check,KEY,COMMAND) runs one check with its log in CHECKS_DIR and prints its result
+# line. A check that prints none, or exits non-zero after a pass, fails.
+define own_check
+	@mkdir -p $(CHECKS_DIR)
+	@{ $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	line=$$(grep -E '^$(1): (PASS|FAIL)' $(CHECKS_DIR)/$(1).log | tail -1); \
+	if [ -z "$$line" ]; then line="$(1): FAIL no result, exit $$status ($(CHECKS_DIR)/$(1).log)"; \
+	elif [ $$status -ne 0 ] && [ "$${line#$(1): PASS}" != "$$line" ]; then \
+	  line="$(1): FAIL exit $$status after a pass ($(CHECKS_DIR)/$(1).log)"; fi; \
+	echo "$$line" | tee $(CHECKS_DIR)/$(1).result; \
+	[ "$${line#$(1): PASS}" != "$$line" ]
+endef
+
+check-scan_flush: final
+	$(call own_check,scan_flush,scripts/scan_flush.sh $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_flush $(CHECK_SIM))
+
+check-reset_x: final
+	$(call own_check,reset_x,scripts/reset_x.sh $(FINAL_NETLIST) $(CHECKS_DIR)/reset_x $(CHECK_SIM))
+
+check-clock_insertion: final
+	$(call own_check,clock_insertion,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/clock_insertion \
+	  $(PNR_RUN) scripts/check_insertion.tcl)
+
+check-utilization: final
+	$(call own_check,utilization,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_utilization.tcl)
+
+check-vt_mix: final
+	$(call own_check,vt_mix,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_vt_mix.tcl)
+
+# Setup slack of the routed sign-off view's 200 worst endpoints in every view that the two
+# comparisons read. Old files go first, so a view that fails leaves none behind.
+check-slacks: final
+	@rm -rf $(CHECKS_DIR)/slacks
+	@mkdir -p $(CHECKS_DIR)/slacks
+	@for view in $(SLACK_VIEWS); do \
+	  CHECK_STAGE=$$view CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/slacks $(PNR_RUN) scripts/endpoint_slacks.tcl \
+	    > $(CHECKS_DIR)/slacks/$$view.log 2>&1 || rm -f $(CHECKS_DIR)/slacks/$$view.tsv; \
+	  grep '^endpoint slacks' $(CHECKS_DIR)/slacks/$$view.log || \
+	    echo "endpoint slacks: $$view failed ($(CHECKS_DIR)/slacks/$$view.log)"; \
+	done
+
+check-rc_correlation: check-slacks
+	$(call own_check,rc_correlation,python3 scripts/compare_slacks.py rc $(CHECKS_DIR)/slacks)
+
+check-stage_margins: check-slacks
+	$(call own_check,stage_margins,python3 scripts/compare_slacks.py margins $(CHECKS_DIR)/slacks $(TECH_MARGINS))
+
+check-route_equivalence: final
+	$(call own_check,route_equivalence,$(EQUIV_RUN) $(TECH_DIR) $(FINAL_NETLIST) $(SYNTH_DIR)/stages \
+	  $(CHECKS_DIR)/equivalence $(RTL_FILES) \
+	  && echo "route_equivalence: PASS $(FINAL_NETLIST) proved equal to the RTL with scan_en at 0" \
+	  || echo "route_equivalence: FAIL no proof that $(FINAL_NETLIST) equals the RTL")
+
+# BAD INPUTS OF THE OWN CHECKS
+# Each check must fail on its bad input from tests/cases/, and the slack comparisons must also
+# pass on a case that meets them.
+# $(call fault,KEY,NAME,COMMAND,EXPECTED)
+define fault
+	@mkdir -p $(FAULTS_DIR)
+	@{ $(3); } > $(FAULTS_DIR)/$(2).log 2>&1; \
+	line=$$(grep -E '^$(1): (PASS|FAIL)' $(FAULTS_DIR)/$(2).log | tail -1); \
+	if [ "$${line#$(1): $(4)}" != "$$line" ]; then echo "$(2): $(4) as it must, $$line"; \
+	else echo "$(2): NOT $(4) ($(FAULTS_DIR)/$(2).log)"; exit 1; fi
+endef
+
+own-check-faults: final
+	$(call fault,scan_flush,scan_gate_off,sed -f tests/cases/scan_gate_off.sed $(FINAL_NETLIST) \
+	  > $(FAULTS_DIR)/scan_gate_off.v && scripts/scan_flush.sh $(FAULTS_DIR)/scan_gate_off.v $(SCAN_CHAINS) \
+	  $(FAULTS_DIR)/scan_gate_off $(CHECK_SIM),FAIL)
+	$(call fault,scan_flush,long_chain,awk -f tests/cases/long_chain.awk $(SCAN_CHAINS) > $(FAULTS_DIR)/long_chain.tsv \
+	  && scripts/scan_flush.sh $(FINAL_NETLIST) $(FAULTS_DIR)/long_chain.tsv $(FAULTS_DIR)/long_chain $(CHECK_SIM),FAIL)
+	$(call fault,reset_x,held_flop,awk -v 'flop=u_lane0.u_clip.valid_stage[1]' -f tests/cases/held_flop.awk \
+	  $(FINAL_NETLIST) > $(FAULTS_DIR)/held_flop.v \
+	  && scripts/reset_x.sh $(FAULTS_DIR)/held_flop.v $(FAULTS_DIR)/held_flop $(CHECK_SIM),FAIL)
+	$(call fault,clock_insertion,no_tree,CHECK_DB=$(FLOW_DIR)/place.odb CHECK_OUT=$(FAULTS_DIR) \
+	  $(PNR_RUN) scripts/check_insertion.tcl,FAIL)
+	$(call fault,clock_insertion,slow_clock_root,CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) tests/cases/slow_clock_root.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/slow_clock_root.odb CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) scripts/check_insertion.tcl,FAIL)
+	$(call fault,utilization,crowded_core,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) tests/cases/crowded_core.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/crowded_core.odb $(PNR_RUN) scripts/check_utilization.tcl,FAIL)
+	$(call fault,vt_mix,slvt_swap,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) tests/cases/slvt_swap.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/slvt_swap.odb $(PNR_RUN) scripts/check_vt_mix.tcl,FAIL)
+	$(call fault,rc_correlation,slacks_far_rc,python3 scripts/compare_slacks.py rc tests/cases/slacks_far,FAIL)
+	$(call fault,rc_correlation,slacks_close_rc,python3 scripts/compare_slacks.py rc tests/cases/slacks_close,PASS)
+	$(call fault,stage_margins,slacks_far_margins,python3 scripts/compare_slacks.py margins tests/cases/slacks_far \
+	  $(TECH_MARGINS),FAIL)
+	$(call fault,stage_margins,slacks_close_margins,python3 scripts/compare_slacks.py margins tests/cases/slacks_close \
+	  $(TECH_MARGINS),PASS)
+	$(call fault,route_equivalence,inverted_output,awk -f tests/cases/inverted_output.awk $(FINAL_NETLIST) \
+	  > $(FAULTS_DIR)/inverted_output.v && $(EQUIV_RUN) $(TECH_DIR) $(FAULTS_DIR)/inverted_output.v $(SYNTH_DIR)/stages \
+	  $(FAULTS_DIR)/equivalence $(RTL_FILES) && echo "route_equivalence: PASS" || echo "route_equivalence: FAIL",FAIL)
 
 # CI
 # Every step runs, and the summary line counts the steps that passed and failed.

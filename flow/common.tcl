@@ -7,10 +7,20 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 8
 
 # LIBRARIES
+# A stage that sets flow_corners before sourcing this file times those corners, the first for
+# setup. Every other stage reads SS alone.
+if {![info exists flow_corners]} { set flow_corners ss }
 read_lef $tech_lef
 foreach lef $tech_cell_lefs { read_lef $lef }
 read_lef $tech_macro_lef
-foreach lib $tech_libs(ss) { read_liberty $lib }
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    foreach lib $tech_libs($corner) { read_liberty -corner $corner $lib }
+  }
+} else {
+  foreach lib $tech_libs($flow_corners) { read_liberty $lib }
+}
 
 proc stage_margin {stage column} {
   set handle [open [file join $::env(TECH_MARGINS)]]
@@ -48,12 +58,30 @@ proc report_stage {stage {label ""}} {
     $label $wns $tns $margin [expr {$wns - $margin}]]
 }
 
+# Hold is given for each corner that the stage times.
+proc report_hold {stage {label ""}} {
+  set margin [stage_margin $stage hold_ps]
+  if {$label eq ""} { set label $stage }
+  foreach corner $::flow_corners {
+    if {[llength $::flow_corners] > 1} {
+      set wns [worst_slack -min -corner $corner]
+      set tns [total_negative_slack -min -corner $corner]
+    } else {
+      set wns [worst_slack -min]
+      set tns [total_negative_slack -min]
+    }
+    puts [format "stage %s: hold at %s WNS %.1f ps, TNS %.1f ps, WNS net of the %s ps margin %.1f ps" \
+      $label [string toupper $corner] $wns $tns $margin [expr {$wns - $margin}]]
+  }
+}
+
 # The SLVT share counts SLVT instances over all instances. It is given with and without the
-# tap cells, which are LVT and carry no logic.
+# tap cells, which are LVT and carry no logic. Fill and decap cells are not counted.
 proc vt_counts {} {
   set counts [dict create total 0 taps 0 slvt 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $master]} continue
     dict incr counts total
     if {$master eq $::tech_tap_cell} { dict incr counts taps }
     if {[string match *_ASAP7_75t_SL $master]} { dict incr counts slvt }

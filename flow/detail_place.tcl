@@ -6,6 +6,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 report_vt_share scan_stitch
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that the parent sees one known load and
+# driver at each pin.
+buffer_ports
+global_connect
+
 # DESIGN REPAIR
 # Slew, capacitance and fanout against the Liberty limits and the SDC's, with a margin for the
 # wire that routing adds. This also builds the buffer tree of scan_en and the resets.

@@ -47,11 +47,17 @@ foreach inst [$block getInsts] {
 }
 
 # A synchronizer's first stage takes its D from a register of the other domain or from an
-# asynchronous input. No chain may end on one.
+# asynchronous input, directly or through buffers and inverters (a register's true output is
+# its QN and an inverter). No chain may end on one.
 set first_stages {}
 dict for {domain members} $flops {
   foreach inst $members {
     set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
     if {$net eq "NULL"} continue
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] in $asynchronous_inputs} { dict set first_stages $inst 1 }
@@ -64,6 +70,8 @@ dict for {domain members} $flops {
     }
   }
 }
+
+puts "scan: [dict size $first_stages] synchronizer first stages kept off the chain ends"
 
 # SPLIT BETWEEN DOMAINS
 # The chains of each domain are as even as they can be, and the split between the two domains

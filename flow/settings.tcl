@@ -12,9 +12,20 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 set clock_pin_x 145.0
 
+# CLOCK TREE
+# The macros need about 50 ps of hold on their inputs, so their clock pins hang on the tree
+# ahead of the registers that drive those inputs.
+set macro_clock_lead 40                       ;# ps
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+set macro_clock_delay 30                      ;# ps, first estimate of the buffer and its wires
+set macro_clock_reach 80                      ;# um from the macro's buffer to the tree net
+set macro_clock_wire 0.2                      ;# ps per um from the tree net to the buffer
+set macro_clock_rounds 4
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M5-M7
+set route_adjustment 0.25                     ;# share of tracks kept from global routing
 
 # LAYOUT GROWTH
 # Repair, the clock tree and hold buffers add to the synthesized cells. The scan swap is
@@ -35,11 +46,15 @@ set scan_chains 16
 
 # POWER GRID
 set rail_pitch 0.54
-set mesh_width 1.6
+set strap_width 0.12                          ;# M5
+set strap_spacing 0.072
+set mesh_width 1.6                            ;# M8 and M9
+set mesh_spacing 1.2
+set mesh_row_pitch 5.6                        ;# M8
+set mesh_row_offset 2.0
 set macro_strap_width 0.12
 set macro_strap_pitch 4.0
-set macro_mesh_pitch 10.8
-# A via pitch of 0.114 um keeps every cut of the stacks at the spacing that the deck asks on
+# A via pitch of 0.114 um keeps the cuts between M5 and M9 at the spacing that the deck asks on
 # V6 and V8, which pdngen's default arrays break.
 set supply_cut_pitch 0.114
 # Inputs that enter a reset synchronizer's first stage

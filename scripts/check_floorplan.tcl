@@ -194,6 +194,15 @@ proc driver_of {net} {
   }
   return ""
 }
+
+# Inversion of a buffer or inverter, or "" for any other cell.
+proc inversion {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} { return 0 }
+  if {[regexp {^(INV|CKINV)} $master]} { return 1 }
+  return ""
+}
+
 proc clock_port {iterm} {
   while {1} {
     set net [$iterm getNet]
@@ -202,10 +211,9 @@ proc clock_port {iterm} {
     set driver [driver_of $net]
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
       set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+    } elseif {[inversion $inst] ne ""} {
       set iterm [$inst findITerm A]
     } else {
       return ""
@@ -213,30 +221,27 @@ proc clock_port {iterm} {
   }
 }
 
-# The flop whose SI the net reaches, also through buffers that repair put on the chain.
-proc next_on_chain {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+# Scan inputs and scan outputs that a net reaches through the buffers and inverters that repair
+# puts on a chain, each with the number of inversions on the way modulo 2.
+proc chain_loads {net {parity 0} {depth 0}} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend loads [list port $bterm $parity] }
   }
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      set found [next_on_chain [[$inst findITerm Y] getNet]]
-      if {$found ne ""} { return $found }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads [list flop $inst $parity]
+      continue
     }
+    set invert [inversion $inst]
+    if {$invert eq "" || $depth >= 64} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend loads {*}[chain_loads $output [expr {$parity ^ $invert}] [expr {$depth + 1}]]
   }
-  return ""
-}
-
-proc reaches_port {net bterm} {
-  if {[lsearch -exact [$net getBTerms] $bterm] >= 0} { return 1 }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      if {[reaches_port [[$inst findITerm Y] getNet] $bterm]} { return 1 }
-    }
-  }
-  return 0
+  return $loads
 }
 
 set scan_flops {}
@@ -246,11 +251,12 @@ foreach inst $cells {
 set handle [open [file join [file dirname $::env(FLOW_SDC)] color_corrector.sdc]]
 regexp {\nset core_scan_chains ([0-9]+)} [read $handle] -> core_chains
 close $handle
-set lengths {}
+set lengths [dict create clk {} ring_clk {}]
 set chain_faults {}
 for {set index 0} {$index < $scan_chains} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set expected [expr {$index < $core_chains ? "clk" : "ring_clk"}]
   set domains {}
   set length 0
   set last ""
@@ -259,38 +265,53 @@ for {set index 0} {$index < $scan_chains} {incr index} {
       lappend chain_faults "chain $index is open after $length flops"
       break
     }
-    set next [next_on_chain $net]
-    if {$next eq ""} {
-      if {![reaches_port $net $scan_out]} { lappend chain_faults "chain $index stops at net [$net getName]" }
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      lappend chain_faults "chain $index: net [$net getName] reaches [llength $loads] scan inputs or ports"
       break
     }
-    if {[dict get $scan_flops [$next getName]]} {
-      lappend chain_faults "[$next getName] is on two chains"
+    lassign [lindex $loads 0] kind object parity
+    if {$parity} {
+      lappend chain_faults "chain $index: net [$net getName] reaches its next link inverted"
       break
     }
-    dict set scan_flops [$next getName] 1
-    dict set domains [clock_port [$next findITerm CLK]] 1
+    if {$kind eq "port"} {
+      if {$object ne $scan_out} { lappend chain_faults "chain $index ends on [$object getName]" }
+      break
+    }
+    if {[dict get $scan_flops [$object getName]]} {
+      lappend chain_faults "[$object getName] is on two chains"
+      break
+    }
+    dict set scan_flops [$object getName] 1
+    dict set domains [clock_port [$object findITerm CLK]] 1
     incr length
-    set last $next
-    set net [[$next findITerm QN] getNet]
+    set last $object
+    set net [[$object findITerm QN] getNet]
   }
-  if {[dict size $domains] != 1} { lappend chain_faults "chain $index mixes clocks [dict keys $domains]" }
-  set domain [lindex [dict keys $domains] 0]
-  set expected [expr {$index < $core_chains ? "clk" : "ring_clk"}]
-  if {$domain ne $expected} { lappend chain_faults "chain $index holds $domain flops, its ports are timed on $expected" }
-  dict lappend lengths $domain $length
+  set domain [dict keys $domains]
+  if {$domain ne $expected} {
+    lappend chain_faults "chain $index holds flops of {$domain}, its ports are timed on $expected"
+  }
+  dict lappend lengths $expected $length
 
-  # A synchronizer's first stage takes D from another domain's flop or an asynchronous input.
+  # A synchronizer's first stage takes D from another domain's flop or an asynchronous input,
+  # also through the buffers that repair puts in front of it.
   if {$last ne ""} {
     set d_net [[$last findITerm D] getNet]
     set first_stage 0
+    while {$d_net ne "NULL"} {
+      set driver [driver_of $d_net]
+      if {$driver eq "" || [inversion [$driver getInst]] eq ""} break
+      set d_net [[[$driver getInst] findITerm A] getNet]
+    }
     if {$d_net ne "NULL"} {
       foreach bterm [$d_net getBTerms] {
         if {[$bterm getName] in $asynchronous_inputs} { set first_stage 1 }
       }
       set driver [driver_of $d_net]
       if {$driver ne "" && [string match SDF* [[[$driver getInst] getMaster] getName]] &&
-          [clock_port [[$driver getInst] findITerm CLK]] ne $domain} {
+          [clock_port [[$driver getInst] findITerm CLK]] ne $expected} {
         set first_stage 1
       }
     }
@@ -298,26 +319,24 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   }
 }
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
-result [expr {$unchained == 0}] "$unchained scan flops on no chain"
+result [expr {$unchained == 0}] "$unchained of [dict size $scan_flops] scan flops on no chain"
 result [expr {![llength $chain_faults]}] "chain structure: [llength $chain_faults] faults [lrange $chain_faults 0 4]"
 
 set counts {}
 dict for {domain list} $lengths {
   set shortest [tcl::mathfunc::min {*}$list]
   set longest [tcl::mathfunc::max {*}$list]
-  result [expr {$longest <= 1.1 * $shortest}] "$domain: [llength $list] chains of $shortest to $longest flops"
+  result [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] "$domain: [llength $list] chains of $shortest to $longest flops"
   dict set counts $domain [tcl::mathop::+ {*}$list]
 }
 set worst [tcl::mathfunc::max {*}[concat {*}[dict values $lengths]]]
-if {[dict size $counts] == 2} {
-  lassign [dict values $counts] first second
-  set best ""
-  for {set split 1} {$split < $scan_chains} {incr split} {
-    set longest [expr {max(($first + $split - 1) / $split, ($second + $scan_chains - $split - 1) / ($scan_chains - $split))}]
-    if {$best eq "" || $longest < $best} { set best $longest }
-  }
-  result [expr {$worst <= $best + 1}] "longest chain $worst flops, best split gives $best"
+lassign [dict values $counts] first second
+set best ""
+for {set split 1} {$split < $scan_chains} {incr split} {
+  set longest [expr {max(($first + $split - 1) / $split, ($second + $scan_chains - $split - 1) / ($scan_chains - $split))}]
+  if {$best eq "" || $longest < $best} { set best $longest }
 }
+result [expr {$worst <= $best + 1}] "longest chain $worst flops, best split gives $best"
 
 puts "check floorplan: $failures failures"
 if {$failures} { exit 1 }

@@ -1,0 +1,32 @@
+set flow_corners tt
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage final
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source [file join $tech_dir rc.tcl]
+extract_parasitics -ext_model_file $tech_rcx_rules
+
+# MACRO POWER
+# Each lattice macro is counted at its budget in place of its Liberty power.
+set macro_power 0.002                         ;# W
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { set_pdnsim_inst_power -inst [$inst getName] -power $macro_power }
+}
+report_power
+
+# STATIC DROP
+# The activity is the timer's default, and the block is fed over its M9 straps.
+set limit 2.0                                 ;# percent of the supply on each rail
+set failed 0
+foreach net {VDD VSS} {
+  set report [sta::with_output_to_variable output {
+    analyze_power_grid -net $net -voltage_file [file join $build_dir ir_$net.csv]
+  }]
+  puts $output
+  if {![regexp {Percentage drop\s*:\s*(\S+)} $output -> percent]} { error "no drop reported for $net" }
+  regexp {Worstcase IR drop\s*:\s*(\S+)} $output -> drop
+  puts [format "ir: %s worst drop %.1f mV, %.2f%% against %.1f%%" $net [expr {$drop * 1000}] $percent $limit]
+  if {$percent > $limit} { incr failed }
+}
+if {$failed} { error "static drop over $limit% on $failed rails" }
