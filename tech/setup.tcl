@@ -160,9 +160,10 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-# Signal nets are estimated on the mean of M2 to M4, where most short nets run; the clock
-# tree is routed on M5 and above.
-lappend rc_lines "set_wire_rc -signal -layers {M2 M3 M4}"
+# Signal nets are estimated on the mean of M2 to M6. The router puts 93% of the signal wire
+# there in nearly equal shares, and the mean of M2 to M4 alone left the estimate 5.9% under
+# the extracted wire capacitance. The clock tree is routed on M5 and above.
+lappend rc_lines "set_wire_rc -signal -layers {M2 M3 M4 M5 M6}"
 lappend rc_lines "set_wire_rc -clock -layer M5"
 
 # OUTPUT
