@@ -42,7 +42,6 @@ module commit_core (
   logic   load_at_once;
 
   assign armed = (state == ARMED) & ~rst;
-  assign acknowledge = (state == DONE);
 
   // A start-of-frame beat in the same cycle as a promotion takes the token, so the commit then completes at frame.
   always_comb begin
@@ -65,14 +64,17 @@ module commit_core (
     end
   end
 
-  // The acknowledge falls only once the request has fallen, also in reset, so the ring never sees it vanish.
+  // The acknowledge falls only once the request has fallen, also in reset, so the ring never sees it vanish. It is a
+  // register of its own, set with DONE and cleared with IDLE, because it feeds the ring's synchronizer.
   always_ff @(posedge clk) begin
     if (rst) begin
       stale <= 1'b1;
       if ((state == DONE) & request_sync) begin
         state <= DONE;
+        acknowledge <= 1'b1;
       end else begin
         state <= IDLE;
+        acknowledge <= 1'b0;
       end
     end else begin
       case (state)
@@ -81,9 +83,11 @@ module commit_core (
             stale <= 1'b0;
             if (stale) begin
               state <= DONE;
+              acknowledge <= 1'b1;
               result_aborted <= 1'b1;
             end else if (request_at_once) begin
               state <= DONE;
+              acknowledge <= 1'b1;
               result_aborted <= 1'b0;
             end else begin
               state <= ARMED;
@@ -97,23 +101,28 @@ module commit_core (
             state <= LOADING;
           end else if (promote_sync) begin
             state <= DONE;
+            acknowledge <= 1'b1;
             result_aborted <= 1'b0;
           end else if (cancel_sync) begin
             state <= DONE;
+            acknowledge <= 1'b1;
             result_aborted <= 1'b1;
           end else if (~request_sync) begin
             state <= IDLE;
+            acknowledge <= 1'b0;
           end
         end
         LOADING: begin
           if (token_last) begin
             state <= DONE;
+            acknowledge <= 1'b1;
             result_aborted <= 1'b0;
           end
         end
         default: begin
           if (~request_sync) begin
             state <= IDLE;
+            acknowledge <= 1'b0;
           end
         end
       endcase

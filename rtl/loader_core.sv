@@ -76,7 +76,6 @@ module loader_core
   logic [1:0] lanes_left;
   logic       issue;
 
-  assign acknowledge = (state == DONE);
   assign issue = ~rst & (state == IDLE) & request_sync & ~stale;
   assign lanes_left = lanes & ~lat_done;
 
@@ -90,15 +89,18 @@ module loader_core
     end
   end
 
-  // The acknowledge falls only once the request has fallen, also in reset.
+  // The acknowledge falls only once the request has fallen, also in reset. It is a register of its own, set with DONE
+  // and cleared with IDLE, because it feeds the ring's synchronizer.
   always_ff @(posedge clk) begin
     if (rst) begin
       stale <= 1'b1;
       lanes <= 2'b00;
       if ((state == DONE) & request_sync) begin
         state <= DONE;
+        acknowledge <= 1'b1;
       end else begin
         state <= IDLE;
+        acknowledge <= 1'b0;
       end
     end else begin
       case (state)
@@ -107,6 +109,7 @@ module loader_core
             stale <= 1'b0;
             if (stale) begin
               state <= DONE;
+              acknowledge <= 1'b1;
               result_dropped <= 1'b1;
             end else begin
               state <= WAIT;
@@ -122,11 +125,13 @@ module loader_core
           result_dropped <= result_dropped | (|(lanes & lat_done & lat_dropped));
           if ((lanes != 2'b00) & (lanes_left == 2'b00)) begin
             state <= DONE;
+            acknowledge <= 1'b1;
           end
         end
         default: begin
           if (~request_sync) begin
             state <= IDLE;
+            acknowledge <= 1'b0;
           end
         end
       endcase
