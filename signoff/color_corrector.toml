@@ -1,5 +1,6 @@
 include = "signoff/color_corrector.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/synth/synth.v"
@@ -33,12 +34,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through the two-flop reset synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset synchronizers are links of their chains"
-
 # HANDSHAKES AND STATUS
 [[crossing]]
 scheme = "synchroniser"
@@ -48,5 +43,5 @@ reason = "commit and lattice loader handshakes, and the core status bits read by
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_shadow.*", "u_loader_ring.*", "u_loader_core.*"]
-reason = "shadow registers and lattice words stay frozen from the request until the acknowledge returns, so the other side loads them only after the synchronized request or acknowledge"
+from = ["u_shadow.*", "u_loader_ring.*", "u_loader_core.*", "u_commit_ring.request_at_once", "u_commit_core.result_aborted"]
+reason = "shadow registers, lattice words, the at-once flag and the commit result stay unchanged from the request until the acknowledge returns, so the other side loads them only after the synchronized request or acknowledge"
