@@ -1,17 +1,26 @@
 Runs
 ====
 
-Each row is one run of the flow from a committed state, at SS with 5% OCV and 30 ps setup uncertainty. Slack is setup
+Each row is one run of the flow on the commit named, at SS with 5% OCV and 30 ps setup uncertainty. Slack is setup
 slack on ``clk`` from the flow's own report at that stage, with ideal clocks before the clock tree. Area is the design
-area (standard cells, taps and macros). A record of each run that decided something is linked from the first column.
+area (standard cells, taps and macros). The record of each run that decided something is named in the first column.
 
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 Run                                 Commit     Stage        WNS (ps)    TNS (ps)   Hold (ps)  Overflow DRC   Area (um2)  Instances
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
-synth-1 (:doc:`segments`)           <118ba2a   synthesis    not kept    not kept   n/a        n/a      n/a   not kept    127,782
-synth-2 (:doc:`segments`)           118ba2a    synthesis    n/a         n/a        n/a        n/a      n/a   36,640      109,328
-place-1 (:doc:`place-1`)            1b2d21e    placement    +59.3       0          not run    n/a      n/a   39,514      126,668
-synth-3 (:doc:`rtl-1`)              fb599a6    synthesis    n/a         n/a        n/a        n/a      n/a   not kept    104,796
+synth-1 (segments.rst)              <118ba2a   synthesis    not kept    not kept   n/a        n/a      n/a   not kept    127,782
+synth-2 (segments.rst)              118ba2a    synthesis    n/a         n/a        n/a        n/a      n/a   36,640      109,328
+place-1 (place-1.rst)               1b2d21e    placement    +59.3       0          not run    n/a      n/a   39,514      126,668
+synth-3 (rtl-1.rst)                 fb599a6    synthesis    n/a         n/a        n/a        n/a      n/a   not kept    104,796
+route-1 (correlation-1.rst)         fb599a6    GDS          not kept    not kept   not kept   0        0     not kept    not kept
+route-2 (route-2.rst)               fb599a6    GDS, views   +30.0       0          +6.6       0        0     not kept    130,219
+route-3 (route-3.rst)               2c45c75    GDS, views   +27.2       0          +6.1       0        0     39,765      130,292
+signoff-1 (signoff-1.rst)           2c45c75    sign-off     pass        pass       pass       n/a      no    n/a         n/a
+route-4 (route-4.rst)               25f7cd7    GDS, views   +26.9       0          +4.3       0        0     39,781      130,355
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
-Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out.
+Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
+route-2 on, the WNS and hold are the routed figures (hold at FF), overflow counts global routing edges over their real
+capacity, DRC counts the router's violations, and instances leave out fill and decap. Sign-off rows give the command's
+own verdict on timing; signoff-1 was stopped before its DRC check. route-1 and route-2 ran with the flow scripts that
+landed in 8cd355d, and with a copy of the constraints that named 12 ``clk`` scan chains.
