@@ -17,6 +17,7 @@ route-2 (route-2.rst)               fb599a6    GDS, views   +30.0       0       
 route-3 (route-3.rst)               2c45c75    GDS, views   +27.2       0          +6.1       0        0     39,765      130,292
 signoff-1 (signoff-1.rst)           2c45c75    sign-off     pass        pass       pass       n/a      no    n/a         n/a
 route-4 (route-4.rst)               25f7cd7    GDS, views   +26.9       0          +4.3       0        0     39,781      130,355
+signoff-2 (signoff-2.rst)           25f7cd7    sign-off     +36.2       0          +3.5       n/a      open  n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
