@@ -12,7 +12,21 @@ there (it passes in CI and passed in signoff-1). What it had judged when these r
     PASS  corners, power, clocks, sdc, constrained, exceptions
     PASS  ir           2 of 2 items passed
     PASS  routing, gatesim (16 of 16)
-    running: drc (63 of 157 windows done), mutants, rtl; then goals, faults, record
+    FAIL  rtl          5 of 6 items passed
+          fail registers: 94 of 19258 registers' next states differ from the RTL: u_lane0.u_lut.enable_carry[0],
+          u_lane1.u_lut.enable_carry[0], u_lane0.u_lut.g_carry[1].enable_held, u_lane0.u_lut.result[10], ...
+          note: 2 registers of the RTL have no partner: u_lane1.u_lut.enable_carry[6], u_lane0.u_lut.enable_carry[6]
+          note: 2 registers of the final netlist have no partner: u_lane0.u_lut.g_carry[6].enable_held,
+          u_lane1.u_lut.g_carry[6].enable_held
+    running: drc (86 of 157 windows done), mutants; then goals, faults, record
+
+The RTL check compares the final netlist with the RTL register by register. In the interpolator the carried lattice
+enable is the register ``enable_held`` of each ``g_carry`` block, and the RTL also names it ``enable_carry[k]`` through
+an assignment. The check paired neither copy of stage 6, so the 90 result registers that it selects, and the carry
+registers around it, show as different. The equivalence checker proves the same routed netlist equal to the RTL
+(route-4, ``route_equivalence``), and sign-off's own equivalence of the final netlist with the synthesized one passed.
+The interpolators are now listed under ``[[retimed]]``, which has not been run yet, and the check stands in
+signoff/pending.
 
 The crossing check passes with the registered acknowledges and the two new qualified entries. Worst slack in sign-off,
 with extracted parasitics and 5% OCV:
