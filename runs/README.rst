@@ -17,11 +17,11 @@ route-2 (route-2.rst)               fb599a6    GDS, views   +30.0       0       
 route-3 (route-3.rst)               2c45c75    GDS, views   +27.2       0          +6.1       0        0     39,765      130,292
 signoff-1 (signoff-1.rst)           2c45c75    sign-off     pass        pass       pass       n/a      no    n/a         n/a
 route-4 (route-4.rst)               25f7cd7    GDS, views   +26.9       0          +4.3       0        0     39,781      130,355
-signoff-2 (signoff-2.rst)           25f7cd7    sign-off     +36.2       0          +3.5       n/a      open  n/a         n/a
+signoff-2 (signoff-2.rst)           25f7cd7    sign-off     +36.2       0          +3.5       n/a      2,423 n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
 route-2 on, the WNS and hold are the routed figures (hold at FF), overflow counts global routing edges over their real
 capacity, DRC counts the router's violations, and instances leave out fill and decap. Sign-off rows give the command's
-own verdict on timing; signoff-1 was stopped before its DRC check. route-1 and route-2 ran with the flow scripts that
+own timing and, for DRC, the markers it judges; signoff-1 was stopped before its DRC check. route-1 and route-2 ran with the flow scripts that
 landed in 8cd355d, and with a copy of the constraints that named 12 ``clk`` scan chains.

@@ -18,7 +18,15 @@ there (it passes in CI and passed in signoff-1). What it had judged when these r
           note: 2 registers of the RTL have no partner: u_lane1.u_lut.enable_carry[6], u_lane0.u_lut.enable_carry[6]
           note: 2 registers of the final netlist have no partner: u_lane0.u_lut.g_carry[6].enable_held,
           u_lane1.u_lut.g_carry[6].enable_held
-    running: drc (86 of 157 windows done), mutants; then goals, faults, record
+    PASS  mutants      2 of 2 items passed
+          survivor 28 (all): rtl/commit_ring.sv:102, survivor 91 (control): rtl/commit_ring.sv:50
+    FAIL  drc          3 of 4 items passed
+          fail rule/M6.W.2: 2423 of 'Max. vertical width of M6 : 640nm' at (140.29, 109.48), (142.55, 109.48),
+          (144.80, 109.48) and 2420 more; stock blocks have none
+          note: the deck ran on 157 of the die's 782 windows
+          note: 159449 markers lie in 12 rules that stock blocks break too, and are not judged
+    PASS  goals        3 of 3 items passed
+    SIGNOFF FAIL color_corrector (not signed off): 25 passed; failed: rtl, drc
 
 The RTL check compares the final netlist with the RTL register by register. In the interpolator the carried lattice
 enable is the register ``enable_held`` of each ``g_carry`` block, and the RTL also names it ``enable_carry[k]`` through
@@ -46,7 +54,9 @@ Sign-off's static IR drop, with the grid fed over all its M9 straps and each mac
 on VSS. The flow's own analysis of route-2 gave 1.25% and 1.09%. Neither uses the bump positions of the chip, which the
 block does not know.
 
-The DRC windows finished so far report via-enclosure classes (``V5.M6.AUX.2``, ``V4.M5.AUX.2``, ``V7.M8.AUX.2``,
-``V2.M3.AUX.2``) and spacing and width classes (``M4.S.5``, ``M5.S.5``, ``M6.W.2``), about 1,500 to 1,900 items a
-window. Whether sign-off counts them as classes beyond a stock block's is decided only when the check ends. Without a
-verdict the run recorded nothing in runs/signoff.csv.
+The DRC markers of M6.W.2 lie at the 2.26 um pitch of the M5 straps of the power grid. Where an M5 strap meets a 1.6 um
+M8 strap, the via stack leaves an M6 pad as tall as the M8 strap, and the rule allows 640 nm. The grid's via stacks
+between M5 and M8 need a cut array that keeps the M6 and M7 pads within the rule, or narrower M8 straps at those
+crossings. The other 159,449 markers lie in 12 rules that stock blocks break too. The run wrote its 17 figures to
+runs/signoff.csv (setup slack 0.036 ns, hold slack 0.0035 ns, 104,123 synthesized cells, core 76,059 um2, power
+100.6 mW).
