@@ -15,15 +15,22 @@ module lattice_bank
 );
 
   // MACRO
+  // A scan shift loads arbitrary values into the enable registers, so the macro is held off
+  // (neither read nor written) while scan_en is high, and the lattice keeps its contents.
   logic [RAM_WORD_W-1:0] read_data;
+  logic                  macro_enable;
+  logic                  macro_write;
+
+  assign macro_enable = chip_enable & ~scan_en;
+  assign macro_write = write_enable & ~scan_en;
 
   fakeram_256x128 u_ram (
     .rd_out(read_data),
     .addr_in(addr),
-    .we_in(write_enable),
+    .we_in(macro_write),
     .wd_in({{(RAM_WORD_W - LATTICE_WORD_W){1'b0}}, write_data}),
     .clk(clk),
-    .ce_in(chip_enable)
+    .ce_in(macro_enable)
   );
 
   assign word = read_data[LATTICE_WORD_W-1:0];

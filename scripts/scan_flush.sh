@@ -32,7 +32,23 @@ longest=$(echo "$lengths" | tail -1)
 platform=$(echo 'source $env(TECH_DIR)/libs.tcl; puts $tech_platform' | tclsh) || fail "no platform in TECH_DIR"
 macro=$(echo 'source $env(TECH_DIR)/libs.tcl; puts $tech_macro_master' | tclsh) || fail "no macro in TECH_DIR"
 python3 scripts/cell_models.py "$platform" "$work/cells.v" > "$work/models.log" 2>&1 || fail "$(tail -1 "$work/models.log")"
-printf '%s\n' "$work/cells.v" "$platform/verilog/$macro.v" "$netlist" tb/scan_flush_tb.sv > "$work/files.f"
+
+# MACRO ENABLES
+# The bench reads every macro's chip and write enable through a module written here from the
+# netlist's macro instances: a shift must leave each macro neither read nor written.
+awk -v macro="$macro" '
+  $1 == macro { name = $2; if (name ~ /^\\/) name = name " "; names[n++] = name }
+  END {
+    if (n != 16) { print "BAD " n " macros of " macro " in the netlist, 16 expected"; exit 1 }
+    print "// Written by scripts/scan_flush.sh from the netlist under test."
+    print "module scan_flush_macros (output logic [15:0] chip_enable, output logic [15:0] write_enable);"
+    for (i = 0; i < n; i++) {
+      printf "  assign chip_enable[%d] = scan_flush_tb.dut.%s.ce_in;\n", i, names[i]
+      printf "  assign write_enable[%d] = scan_flush_tb.dut.%s.we_in;\n", i, names[i]
+    }
+    print "endmodule"
+  }' "$netlist" > "$work/macros.sv" || fail "$(grep '^BAD' "$work/macros.sv" | sed 's/^BAD //')"
+printf '%s\n' "$work/cells.v" "$platform/verilog/$macro.v" "$netlist" "$work/macros.sv" tb/scan_flush_tb.sv > "$work/files.f"
 
 # SIMULATION
 "$@" -f "$work/files.f" --top scan_flush_tb $plusargs +flush_bits=256 > "$work/scan_flush.log" 2>&1
@@ -41,7 +57,7 @@ result=$(grep -E '^SCAN FLUSH (PASS|FAIL)' "$work/scan_flush.log" | tail -1)
 case "$result" in
   "SCAN FLUSH PASS"*)
     [ $status -eq 0 ] || fail "the simulator exited with $status after a pass ($work/scan_flush.log)"
-    echo "scan_flush: PASS 16 of 16 chains flushed with 256 bits, $shortest to $longest flops, on $netlist" ;;
+    echo "scan_flush: PASS 16 of 16 chains flushed with 256 bits, $shortest to $longest flops, 16 macros held off, on $netlist" ;;
   "SCAN FLUSH FAIL"*)
     grep -E '^ERROR' "$work/scan_flush.log" | head -8
     fail "${result#SCAN FLUSH FAIL: } failed on $netlist ($work/scan_flush.log)" ;;

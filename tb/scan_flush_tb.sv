@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// Scan shift test of the laid-out netlist: a pseudo-random pattern is flushed through all 16 chains.
+// Scan shift test of the laid-out netlist: a pseudo-random pattern is flushed through all 16 chains,
+// and no lattice macro may be enabled (read or written) while scan_en is high.
 module scan_flush_tb;
 
   localparam int CHAINS = 16;
@@ -40,6 +41,17 @@ module scan_flush_tb;
     .scan_en(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
+  );
+
+  // MACRO ENABLES
+  // scan_flush_macros is written from the netlist by scripts/scan_flush.sh.
+  logic [15:0] macro_chip_enable;
+  logic [15:0] macro_write_enable;
+  int          macro_enabled;
+
+  scan_flush_macros u_macros (
+    .chip_enable(macro_chip_enable),
+    .write_enable(macro_write_enable)
   );
 
   // CHAIN LENGTHS
@@ -89,6 +101,7 @@ module scan_flush_tb;
       early[chain] = 0;
     end
     edges = 0;
+    macro_enabled = 0;
 
     // The first bit is in place before the first rising edge. Later inputs change on the falling
     // edge, and outputs are read there.
@@ -100,6 +113,13 @@ module scan_flush_tb;
     while (edges < longest + flush_bits) begin
       @(negedge clk);
       edges++;
+      if (macro_chip_enable !== '0 || macro_write_enable !== '0) begin
+        if (macro_enabled < 4) begin
+          $display("ERROR: edge %0d: macro chip enables %b, write enables %b during shift", edges,
+            macro_chip_enable, macro_write_enable);
+        end
+        macro_enabled++;
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (edges == length[chain] - 1 && !$isunknown(scan_out[chain])) begin
           early[chain]++;
@@ -129,8 +149,11 @@ module scan_flush_tb;
           wrong[chain], early[chain] ? ", output known before the pattern could arrive" : "");
         if (wrong[chain] || early[chain] || checked[chain] != flush_bits) failed++;
       end
-      if (failed) begin
-        $display("SCAN FLUSH FAIL: %0d of %0d chains", failed, CHAINS);
+      if (macro_enabled) begin
+        $display("macros: enabled on %0d of %0d edges during shift", macro_enabled, edges);
+      end
+      if (failed || macro_enabled) begin
+        $display("SCAN FLUSH FAIL: %0d of %0d chains wrong, macros enabled on %0d edges", failed, CHAINS, macro_enabled);
         $error("scan flush failed");
       end else begin
         $display("SCAN FLUSH PASS: %0d chains, %0d bits each", CHAINS, flush_bits);
