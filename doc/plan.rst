@@ -248,15 +248,20 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle. Utilization counts standard cells, taps and macros over the core area, as OpenROAD's
-``report_design_area`` gives it. The 16 macros take 16 x 16.72 x 84 = 22,472 um2. The synthesized cells take 16,159 um2
-with every flop counted as its scan twin, and we allow 15% more for repair, the clock trees and hold buffers, which
-gives 18,583 um2. At 53% utilization the core is then 77,525 um2, which as 3:2 is 341.0 x 227.3 um (run place-1).
-The outline is fixed at RTL
-freeze from the measured cell area, and the figures here are then replaced by the measured ones.
+``report_design_area`` gives it. Before RTL freeze the flow sized the core from synthesis: the 16 macros take
+16 x 16.72 x 84 = 22,472 um2, the synthesized cells 16,159 um2 with every flop counted as its scan twin, and 15% more was
+allowed for repair, the clock trees and hold buffers (run place-1).
+
+At RTL freeze the outline is fixed from the area that routed run route-4 measured: standard cells 17,018 um2, taps
+291 um2 and macros 22,472 um2, 39,781 um2 in all. At 53% utilization the core is 39,781 / 0.53 = 75,059 um2, and as 3:2
+that is 335.5 x 223.7 um. On the kit's grid of 0.054 um sites and 0.27 um rows this becomes 6,217 sites by 829 rows, a
+core of 335.718 x 223.830 um (75,144 um2, aspect 1.4999, 52.9% for the measured area). The die adds 1.08 um on each
+side, 337.878 x 225.990 um. flow/settings.tcl holds the frozen outline, and the utilization check holds each layout to
+it and to 53% within 2 points.
 
 - West edge: video inputs at mid height. East edge: video outputs at mid height. South edge: ring ports, scan ports,
-  both resets and ``ring_clk`` west of the macros, and ``clk`` at the foot of the south row's first channel (x = 184.3 um
-  in run place-1).
+  both resets and ``ring_clk`` west of the macros, and ``clk`` at the foot of the south row's first channel (x = 179.04 um
+  on the frozen outline).
 - The east 180 um hold the lattice. Lane 0's eight banks form a row flush with the north core edge and lane 1's a row
   flush with the south edge. Each row is four facing pairs: 8 x 16.72 = 134 um of macros and four channels of 11 um
   between each pair's pin edges. In the south row a pair is MY then R0; the north row holds the same pairs flipped about
@@ -264,7 +269,7 @@ freeze from the measured cell area, and the figures here are then replaced by th
   and the hold buffers of the macro inputs sit in the channels. Per macro they come to about 40 um2 (39 selects, 41 read
   and slot flops and two or three hold buffers on each of 138 inputs), so a channel of 11 x 84 um is less than a tenth
   full.
-- The band between the two rows (227.3 - 2 x 84 = 59 um high) holds each lane's vertex sort and weighting under its own
+- The band between the two rows (223.83 - 2 x 84 = 55.8 um high) holds each lane's vertex sort and weighting under its own
   banks, then the output clip and the output registers at the east edge.
 - The west 161 um hold the front end, lane 0 in the north half and lane 1 in the south half, flowing west to east. The
   active segment tables lie between the two lanes with their shadow copies beside them. The ring node and the lattice
@@ -274,7 +279,7 @@ freeze from the measured cell area, and the figures here are then replaced by th
 Clock tree and power grid
 -------------------------
 
-``clk`` enters on the south edge at the foot of the first channel of lane 1's row (x = 184.3 um). The farthest sink, in
+``clk`` enters on the south edge at the foot of the first channel of lane 1's row (x = 179.04 um). The farthest sink, in
 the north-west corner, is about 410 um away in Manhattan distance. A tree of x4 and larger buffers on M5 to M7 with about
 60 ps a level over four to five levels stays within the 350 ps insertion limit. The macro clock pins hang on the register
 tree about 40 ps ahead of the registers that drive their inputs, so that the macros' 50 ps hold is met without long
@@ -299,3 +304,10 @@ Verification
 The reference model in model/ is bit-exact to the arithmetic above and to the register map. It fits the segment curves and
 generates the test cases in tests/cases/. The self-checking testbench in tb/ is written from this plan and
 doc/interface.rst. Its runs are listed in tb/README.rst.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that holds the lattice macros off during scan shift (``lattice_bank``: chip and write
+enables gated by ``scan_en``), the last change that the layout runs called for. The outline in the Floorplan section is
+fixed with it. After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit.

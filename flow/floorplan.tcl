@@ -5,8 +5,9 @@ link_design color_corrector
 timing_setup
 
 # CORE SIZE
-# Cells as laid out are the synthesized cells, each flop grown to its scan twin, and the
-# growth of repair and the clock tree. The macros count at their own area.
+# The outline is frozen in flow/settings.tcl. The estimate from the synthesized cells (each flop
+# grown to its scan twin, with the growth of repair and the clock tree, and the macros at their
+# own area) is printed beside it, so that a netlist that outgrows the outline shows in the log.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set db [ord::get_db]
@@ -29,7 +30,6 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 set laid_out_area [expr {$cell_area * $repair_growth}]
-set core_area [expr {($laid_out_area + $macro_area) / $target_utilization}]
 
 foreach lib [$db getLibs] {
   set found [$lib findSite $tech_site]
@@ -37,10 +37,11 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect_ratio / $site_width)}]
-puts [format "floorplan: cells %.0f um2 (%.0f after layout), macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $laid_out_area $macro_area $core_width $core_height]
+set core_width [expr {$site_width * $core_sites}]
+set core_height [expr {$row_height * $core_rows}]
+puts [format "floorplan: cells %.0f um2 (%.0f after layout), macros %.0f um2, frozen core %.3f x %.3f um,\
+  estimated utilization %.1f%%" $cell_area $laid_out_area $macro_area $core_width $core_height \
+  [expr {100 * ($laid_out_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -37,6 +37,8 @@ puts [format "pdn: M9 pitch %.3f um, M5 pitch %.3f um, first channel centre %.3f
 # Rails on M1 and M2, M5 straps across the rows, and an M8 and M9 mesh over the whole core and
 # the macros. The M2 rails run parallel to M8, so they reach the mesh through the M5 straps: a
 # direct stack from the rails to M9 would be cut wherever an M8 strap of the other net lies above.
+# The stacks from M5 to M8 are cut to $supply_stack_rows rows, since their M6 pads are as tall
+# as the array and M6 has a maximum width.
 set cut_pitch [list $supply_cut_pitch $supply_cut_pitch]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
@@ -49,7 +51,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch -max_rows $supply_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
 
 # MACRO GRID

@@ -1,6 +1,11 @@
 # FLOORPLAN
+# The outline is frozen (doc/plan.rst, section Floorplan): a 3:2 core of 6,217 sites by 829 rows,
+# 335.718 x 223.830 um, sized from the area that run route-4 measured at 53% utilization. The
+# target and the aspect stay as the figures that the checks hold the layout to.
 set target_utilization 0.53
 set aspect_ratio 1.5
+set core_sites 6217
+set core_rows 829
 set core_margin 1.08
 set lattice_width 180.0
 set macro_channel 11.0
@@ -57,5 +62,8 @@ set macro_strap_pitch 4.0
 # A via pitch of 0.114 um keeps the cuts between M5 and M9 at the spacing that the deck asks on
 # V6 and V8, which pdngen's default arrays break.
 set supply_cut_pitch 0.114
+# An M6 pad may be at most 0.64 um tall (rule M6.W.2), so the stacks from the M5 straps to the
+# 1.6 um M8 straps keep five rows of cuts (0.51 um of M6), not the fourteen that fill the crossing.
+set supply_stack_rows 5
 # Inputs that enter a reset synchronizer's first stage
 set asynchronous_inputs {rst_n ring_rst_n}

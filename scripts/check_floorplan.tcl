@@ -30,6 +30,11 @@ set core_bottom [um [$core yMin]]
 set lattice_left [expr {$core_right - $lattice_width}]
 
 # OUTLINE AND UTILIZATION
+set site [[lindex [$block getRows] 0] getSite]
+set frozen_width [expr {$core_sites * [um [$site getWidth]]}]
+set frozen_height [expr {$core_rows * [um [$site getHeight]]}]
+result [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}] \
+  [format "core %.3f x %.3f um, frozen outline %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
 set ratio [expr {$core_width / $core_height}]
 result [expr {abs($ratio - $aspect_ratio) < 0.01 * $aspect_ratio}] \
   [format "core %.2f x %.2f um, aspect %.3f against %.2f" $core_width $core_height $ratio $aspect_ratio]

@@ -27,10 +27,14 @@ set height [expr {double([$core dy]) / $dbu}]
 set utilization [expr {($cells + $taps + $macros) / ($width * $height)}]
 set aspect [expr {$width / $height}]
 
-# Until the outline is frozen it is the flow's, so the figures are held to the flow's settings.
+# The outline is frozen: the core must be the frozen one, and the cells, taps and macros must fill
+# it to the target within the tolerance.
 set tolerance 0.02                            ;# utilization, either side of the target
-set ok [expr {abs($utilization - $target_utilization) <= $tolerance && abs($aspect - $aspect_ratio) <= 0.01 * $aspect_ratio}]
-puts [format "utilization: %s %.1f%% (cells %.0f, taps %.0f, macros %.0f um2 over a core of %.2f x %.2f um), target %.0f%% +- %.0f,\
-  aspect %.3f against %.2f" [expr {$ok ? "PASS" : "FAIL"}] [expr {100 * $utilization}] $cells $taps $macros $width $height \
-  [expr {100 * $target_utilization}] [expr {100 * $tolerance}] $aspect $aspect_ratio]
+set frozen_width [expr {$core_sites * double([[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set frozen_height [expr {$core_rows * double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set frozen [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}]
+set ok [expr {$frozen && abs($utilization - $target_utilization) <= $tolerance && abs($aspect - $aspect_ratio) <= 0.01 * $aspect_ratio}]
+puts [format "utilization: %s %.1f%% (cells %.0f, taps %.0f, macros %.0f um2 over a core of %.3f x %.3f um, frozen %.3f x %.3f),\
+  target %.0f%% +- %.0f, aspect %.3f against %.2f" [expr {$ok ? "PASS" : "FAIL"}] [expr {100 * $utilization}] $cells $taps $macros \
+  $width $height $frozen_width $frozen_height [expr {100 * $target_utilization}] [expr {100 * $tolerance}] $aspect $aspect_ratio]
 exit [expr {!$ok}]
