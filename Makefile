@@ -23,7 +23,7 @@ include tools/tools.mk
 -include tb/bench.mk
 
 .PHONY: all tech synth units floorplan pdn scan_swap global_place scan_stitch place cts grt route \
-  final ir views picture equivalence ci-flow check-floorplan check-floorplan-flipped clean
+  eco final ir views picture equivalence ci-flow check-floorplan check-floorplan-flipped clean
 
 all: place
 
@@ -93,12 +93,17 @@ route: grt
 	$(call stage,route,$(FLOW_DIR)/grt.def flow/route.tcl $(FLOW_COMMON),$(PNR_RUN) flow/route.tcl)
 	@grep -E '^(stage route|route):' $(LOGS)/route.log || true
 
+# The last hold misses on the routed wires are mended by an ECO on the routed database.
+eco: route
+	$(call stage,eco,$(FLOW_DIR)/route.def flow/eco.tcl $(FLOW_COMMON),$(PNR_RUN) flow/eco.tcl)
+	@grep -E '^(stage eco|eco):' $(LOGS)/eco.log || true
+
 # FINAL LAYOUT AND VIEWS
 # The GDS merge and the picture run in KLayout, with scripts of their own in flow/.
 KLAYOUT := klayout
 
-final: route
-	$(call stage,final,$(FLOW_DIR)/route.def flow/final.tcl $(FLOW_COMMON),$(PNR_RUN) flow/final.tcl)
+final: eco
+	$(call stage,final,$(FLOW_DIR)/eco.def flow/final.tcl $(FLOW_COMMON),$(PNR_RUN) flow/final.tcl)
 	$(call stage,gds,$(FLOW_DIR)/final.def flow/merge_gds.py $(TECH_FILES),\
 	  $(KLAYOUT) -zz -r flow/merge_gds.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def \
 	  -rd gds_file=$(FLOW_DIR)/final.gds)
@@ -164,7 +169,7 @@ SCAN_CHAINS := $(FLOW_DIR)/scan_chains.tsv
 OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix rc_correlation stage_margins route_equivalence
 SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 
-.PHONY: signoff own-checks check-slacks own-check-faults $(addprefix check-,$(OWN_CHECKS))
+.PHONY: signoff own-checks check-slacks rc-trials own-check-faults $(addprefix check-,$(OWN_CHECKS))
 
 signoff: final views
 	@mkdir -p $(CHECKS_DIR)
@@ -237,6 +242,11 @@ check-slacks: final
 check-rc_correlation: check-slacks
 	$(call own_check,rc_correlation,python3 scripts/compare_slacks.py rc $(CHECKS_DIR)/slacks)
 
+# Estimates under other wire settings against the same extracted slacks (runs/correlation-2.rst)
+rc-trials: check-slacks
+	CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/slacks $(PNR_RUN) scripts/wire_rc_trials.tcl > $(CHECKS_DIR)/rc_trials.log 2>&1
+	@grep -E '^(trial|extracted)' $(CHECKS_DIR)/rc_trials.log
+
 check-stage_margins: check-slacks
 	$(call own_check,stage_margins,python3 scripts/compare_slacks.py margins $(CHECKS_DIR)/slacks $(TECH_MARGINS))
 
@@ -264,6 +274,9 @@ own-check-faults: final
 	  $(FAULTS_DIR)/scan_gate_off $(CHECK_SIM),FAIL)
 	$(call fault,scan_flush,long_chain,awk -f tests/cases/long_chain.awk $(SCAN_CHAINS) > $(FAULTS_DIR)/long_chain.tsv \
 	  && scripts/scan_flush.sh $(FINAL_NETLIST) $(FAULTS_DIR)/long_chain.tsv $(FAULTS_DIR)/long_chain $(CHECK_SIM),FAIL)
+	$(call fault,scan_flush,macro_enabled,awk -f tests/cases/macro_enabled.awk $(FINAL_NETLIST) \
+	  > $(FAULTS_DIR)/macro_enabled.v && scripts/scan_flush.sh $(FAULTS_DIR)/macro_enabled.v $(SCAN_CHAINS) \
+	  $(FAULTS_DIR)/macro_enabled $(CHECK_SIM),FAIL)
 	$(call fault,reset_x,held_flop,awk -v 'flop=u_lane0.u_clip.valid_stage[1]' -f tests/cases/held_flop.awk \
 	  $(FINAL_NETLIST) > $(FAULTS_DIR)/held_flop.v \
 	  && scripts/reset_x.sh $(FAULTS_DIR)/held_flop.v $(FAULTS_DIR)/held_flop $(CHECK_SIM),FAIL)

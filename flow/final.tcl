@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage route
+load_stage eco
 
 # FINAL DATABASE AND NETLIST
 save_stage final

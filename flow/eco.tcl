@@ -1,0 +1,97 @@
+set flow_corners {ss ff}
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage route
+set ::clock_tree_built 1
+timing_setup
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+set drc_report [file join $build_dir eco_drc.rpt]
+set spef [file join $build_dir eco.spef]
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# Each corner reads the extracted wires under its own name, since a single read left the fast
+# corner's hold a few ps away from sign-off's. Extraction drops the router's patches from the
+# database, so the routed stage's own file is read, and the database is saved before extracting.
+proc read_extracted {spef} {
+  foreach corner $::flow_corners { read_spef -corner $corner $spef }
+}
+
+proc worst_hold {} {
+  set worst 1e9
+  foreach corner $::flow_corners {
+    set worst [expr {min($worst, [worst_slack -min -corner $corner])}]
+  }
+  return $worst
+}
+
+read_extracted [file join $build_dir route.spef]
+report_stage route "eco_start"
+report_hold route "eco_start"
+
+# HOLD ECO
+# Endpoints that the routed wires leave short of the route stage's hold margin at SS or FF get
+# hold buffers. Only new and resized cells move, and only their nets are routed again.
+set setup_margin [stage_margin route setup_ps]
+set hold_margin [stage_margin route hold_ps]
+set before [worst_hold]
+puts [format "eco: worst hold %.1f ps against a margin of %s ps" $before $hold_margin]
+if {$before < $hold_margin} {
+  set block [ord::get_db_block]
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $repair_max_utilization
+
+  foreach inst [$block getInsts] {
+    if {[dict exists $states [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  set rerouted 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $states $name] && [dict get $states $name] eq $state} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: $changed cells added or changed, $rerouted nets routed again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report
+  filler_placement $fill_cells
+  global_connect
+  save_stage eco
+  extract_parasitics -ext_model_file $tech_rcx_rules
+  write_spef $spef
+  read_extracted $spef
+} else {
+  puts "eco: no change"
+  close [open $drc_report w]
+  foreach kind {odb def} { file copy -force [file join $build_dir route.$kind] [file join $build_dir eco.$kind] }
+}
+
+# CHECKS
+set handle [open $drc_report]
+puts "eco: [regexp -all -line {^violation type} [read $handle]] router violations"
+close $handle
+puts "eco: [check_antennas -report_file [file join $build_dir eco_antennas.rpt]] antenna violations"
+check_placement -verbose
+report_vt_share eco
+report_stage route "eco"
+report_hold route "eco"
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+report_checks -path_delay min -group_path_count 5

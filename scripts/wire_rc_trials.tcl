@@ -1,0 +1,63 @@
+# Wire estimates of the routed design under other signal layer sets, against the extracted
+# slacks of the rc_correlation check. Reads CHECK_DB and the check's slack folder CHECK_OUT.
+set flow_corners ss
+source [file join [file dirname [info script]] .. flow common.tcl]
+if {[info exists ::env(CHECK_THREADS)]} { set_thread_count $::env(CHECK_THREADS) }
+
+read_db $::env(CHECK_DB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source [file join $tech_dir rc.tcl]
+
+# REFERENCE
+set reference {}
+set handle [open [file join $::env(CHECK_OUT) signoff.tsv]]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^# wire_capacitance_ff (\S+)} $line -> value]} { set extracted $value }
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line "\t"] name slack
+  dict set reference $name $slack
+}
+close $handle
+
+set corner [sta::cmd_corner]
+proc clock_capacitance {} {
+  set total 0.0
+  foreach net [get_nets clknet*] { set total [expr {$total + [$net wire_capacitance $::corner max]}] }
+  return [expr {$total * 1e15}]
+}
+
+proc trial {label} {
+  estimate_parasitics -placement
+  set total 0.0
+  foreach net [get_nets *] { set total [expr {$total + [$net wire_capacitance $::corner max]}] }
+  set total [expr {$total * 1e15}]
+  set worst 0.0
+  set sum 0.0
+  set outside 0
+  dict for {name slack} $::reference {
+    set difference [expr {[get_property [sta::find_pin $name] slack_max] - $slack}]
+    set sum [expr {$sum + $difference}]
+    if {abs($difference) > abs($worst)} { set worst $difference }
+    if {abs($difference) > 20} { incr outside }
+  }
+  puts [format "trial %-24s wire %.1f pF (%+.1f%%), clock wire %.1f pF, slack %+.1f ps at worst, %+.1f ps mean, %d beyond 20 ps" \
+    $label [expr {$total / 1000}] [expr {100 * ($total - $::extracted) / $::extracted}] [expr {[clock_capacitance] / 1000}] \
+    $worst [expr {$sum / [dict size $::reference]}] $outside]
+}
+
+# TRIALS
+trial "signal M2-M6"
+set_wire_rc -clock -layer M2
+trial "signal M2-M6, clock M2"
+source [file join $tech_dir rc.tcl]
+set_wire_rc -signal -layers {M2 M3 M4 M5}
+trial "signal M2-M5"
+set_wire_rc -signal -layers {M2 M3 M4}
+trial "signal M2-M4"
+set_wire_rc -signal -layers {M2 M3}
+trial "signal M2-M3"
+
+# EXTRACTED CLOCK WIRE
+read_spef [file join $::env(CHECK_OUT) signoff.spef]
+puts [format "extracted: wire %.1f pF, clock wire %.1f pF" [expr {$extracted / 1000}] [expr {[clock_capacitance] / 1000}]]
