@@ -173,7 +173,7 @@ SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 
 signoff: final views
 	@mkdir -p $(CHECKS_DIR)
-	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --record 2>&1 | tee $(CHECKS_DIR)/signoff_run.log
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(CHECKS_DIR)/signoff_run.log
 	@rm -f $(CHECKS_DIR)/own_checks.txt
 	-@$(MAKE) --no-print-directory -o final own-checks
 	@verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECKS_DIR)/signoff_run.log | tail -1); \
@@ -301,6 +301,7 @@ own-check-faults: final
 # CI
 # Every step runs, and the summary line counts the steps that passed and failed.
 SIGNOFF := signoff
+SIGNOFF_JOBS := 6
 SIGNOFF_CONFIG := signoff/color_corrector.toml
 TEST_PYTHON := /usr/bin/python3
 CI_STEPS := ci-signoff ci-model ci-flow check-floorplan ci-early
@@ -320,7 +321,7 @@ ci:
 
 # Lock, design, testbench and mutants, on the sources alone
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci-model:
 	$(TEST_PYTHON) -m pytest -q model

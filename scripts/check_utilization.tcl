@@ -30,8 +30,9 @@ set aspect [expr {$width / $height}]
 # The outline is frozen: the core must be the frozen one, and the cells, taps and macros must fill
 # it to the target within the tolerance.
 set tolerance 0.02                            ;# utilization, either side of the target
-set frozen_width [expr {$core_sites * double([[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
-set frozen_height [expr {$core_rows * double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set site [[lindex [$block getRows] 0] getSite]
+set frozen_width [expr {$core_sites * double([$site getWidth]) / $dbu}]
+set frozen_height [expr {$core_rows * double([$site getHeight]) / $dbu}]
 set frozen [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}]
 set ok [expr {$frozen && abs($utilization - $target_utilization) <= $tolerance && abs($aspect - $aspect_ratio) <= 0.01 * $aspect_ratio}]
 puts [format "utilization: %s %.1f%% (cells %.0f, taps %.0f, macros %.0f um2 over a core of %.3f x %.3f um, frozen %.3f x %.3f),\
