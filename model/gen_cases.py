@@ -20,6 +20,8 @@ OP_WAIT = 4
 OP_CHECK = 5
 OP_END = 6
 OP_POLL = 7
+OP_DELAY = 8
+OP_RULE = 9
 OP_HEADER = 15
 MAGIC = 0x1CC0CA5E
 FULL = 0xFFFF_FFFF
@@ -159,6 +161,11 @@ class Case:
     def v_check(self, mark):
         self.video_entry(OP_CHECK, mark)
 
+    def v_delay(self, ps):
+        """Idle until ps after the ring program's latest mark, to place a reset edge against the ring_clk edges."""
+        self.video_entry(OP_DELAY, ps)
+        self.video_ns += ps / 1000
+
     def core_reset(self):
         self.rst_n = 0
         self.core_ready = False
@@ -172,16 +179,16 @@ class Case:
 
     # RING PROGRAM
     def ring_entry(self, op, valid=0, sop=0, data=0, expect_valid=0, expect_sop=0, expected=0, mask=0,
-                   value=0, tries=0):
+                   value=0, tries=0, flag=0):
         self.ring.append(op << 124 | self.ring_rst_n << 123 | valid << 122 | sop << 121 | expect_valid << 120 |
-                         expect_sop << 119 | tries << 96 | data << 64 | expected << 32 | mask | value)
+                         expect_sop << 119 | flag << 118 | tries << 96 | data << 64 | expected << 32 | mask | value)
 
-    def r_word(self, data, sop=0, expected=None, expect_sop=None, mask=FULL):
+    def r_word(self, data, sop=0, expected=None, expect_sop=None, mask=FULL, record=False):
         live = self.ring_rst_n == 1 and self.ring_drop == 0
         expected = data if expected is None else expected
         expect_sop = sop if expect_sop is None else expect_sop
         if live:
-            self.ring_entry(OP_WORD, 1, sop, data, 1, expect_sop, expected, mask)
+            self.ring_entry(OP_WORD, 1, sop, data, 1, expect_sop, expected, mask, flag=int(record))
         else:
             self.ring_entry(OP_WORD, 1, sop, data)
         self.ring_drop = max(0, self.ring_drop - 1)
@@ -205,6 +212,10 @@ class Case:
         self.ring_entry(OP_POLL, data=cc.header(cc.OP_REG_READ, 0, 1, addr), expected=value, mask=mask,
                         tries=tries)
         self.ring_ns += 8 * RING_NS
+
+    def r_rule(self, condition_mask, condition, required, must_match=True):
+        """Of the words recorded since the last rule, the first to match the condition must have the required bits."""
+        self.ring_entry(OP_RULE, data=condition_mask, expected=condition, mask=required, flag=int(must_match))
 
     def wait_settled(self):
         """Poll STATUS until it reads exactly what the scenario expects at rest."""
@@ -296,8 +307,9 @@ class Case:
         return response, status, masks
 
     def r_packet(self, op, addr, payload=(), hop=0, rsp=0, length=None, status_in=0, gap=0, cut=None,
-                 status_mask=FULL, masks=None, mark_after=False, refuse=False):
-        """Send one packet and expect its response. cut sends that many payload words and no status word."""
+                 status_mask=FULL, masks=None, mark_after=False, refuse=False, record=False):
+        """Send one packet and expect its response. cut sends that many payload words and no status word. record
+        keeps the payload words of the response for the next rule."""
         payload = [word & FULL for word in payload]
         length = len(payload) if length is None else length
         head = cc.header(op, hop, length, addr, response=bool(rsp))
@@ -325,7 +337,7 @@ class Case:
         self.r_word(head, 1, out_head)
         for k, word in enumerate(sent):
             self.r_idle(gap)
-            self.r_word(word, 0, response[k], mask=word_masks[k])
+            self.r_word(word, 0, response[k], mask=word_masks[k], record=record)
         if cut is None:
             self.r_idle(gap)
             self.r_word(status_in, 0, status, mask=status_mask)
@@ -790,6 +802,39 @@ def run_commits(case):
         case.v_frame(case.random_pixels(64), 32)
 
 
+def run_aborts(case):
+    case.start()
+    control = ALL_BYPASSED & ~LIFT_BYPASS
+
+    # A core reset aborts a commit at frame that waits, then an at-once commit follows 0 to 7 ring_clk cycles after
+    # the core is out of reset. The at-once commit is accepted, so it must load its values, also while the aborted
+    # commit still reads as pending.
+    for delay in range(8):
+        case.write_fields(lift_gain_fields((3000 + 500 * delay, 6000, 2000), (100, -100, 0), control))
+        case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
+        armed = case.r_mark()
+        case.v_wait(armed)
+        case.v_idle(3)
+        case.core_reset()
+        case.v_idle(30)
+        case.core_release()
+        case.v_idle(25)
+        released = case.v_mark()
+        case.r_wait(released)
+        case.r_idle(delay)
+        case.core_ready = True
+        case.r_packet(cc.OP_COMMIT_AT_ONCE, 0)
+        case.load()
+        case.wait_commit_done()
+        case.error('commit_aborted')
+        case.read(cc.ADDR_ERRORS)
+        case.write(cc.ADDR_ERRORS, 0x7F)
+        loaded = case.r_mark()
+        case.v_wait(loaded)
+        case.v_frame(case.random_pixels(64), 32)
+        case.r_wait(case.v_drain())
+
+
 def run_resets(case):
     case.start()
     control = ALL_BYPASSED & ~LIFT_BYPASS & ~RANGE_BYPASS
@@ -853,6 +898,39 @@ def run_resets(case):
     case.v_idle(8)
     case.v_frame(case.random_pixels(64), 32)
 
+    # Both resets while a commit at frame waits. The ring reset lasts two cycles and the core reset ends 250 ps later at
+    # each step, across the end of the ring reset, so that in some steps the core answers the standing request as
+    # aborted just as the ring reset withdraws it. The first read after the ring reset may still find the commit
+    # pending, but then with defaults_pending set, because a commit that a ring reset finds pending keeps
+    # defaults_pending until its handshake is idle.
+    case.r_wait(case.v_drain())
+    for step in range(13):
+        case.write(cc.ADDR_GAIN, [5000 + step, 3000, 4096])
+        case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
+        racing = case.r_mark()
+        case.ring_reset()
+        case.r_idle(2)
+        case.ring_release()
+        case.r_idle(2)
+        case.read(cc.ADDR_STATUS, masks=[LATTICE_ENABLED | READ_VALID | LATTICE_BUSY], record=True)
+        case.r_rule(COMMIT_PENDING, COMMIT_PENDING, DEFAULTS_PENDING, must_match=False)
+
+        case.v_wait(racing)
+        case.v_delay(17000)
+        case.core_reset()
+        case.v_delay(30000 + 250 * step)
+        case.core_release()
+        case.v_idle(3)
+
+        case.wait_commit_done()
+        case.wait_settled()
+        case.read(cc.ADDR_ERRORS, masks=[FULL & ~ERROR['commit_aborted']])
+        case.write(cc.ADDR_ERRORS, 0x7F)
+        case.read(cc.ADDR_GAIN, 3)
+    settled = case.r_mark()
+    case.v_wait(settled)
+    case.v_frame(case.random_pixels(64), 32)
+
 
 def lattice_function(r, g, b):
     # The wobble makes the lattice far from linear, so that each tetrahedron of a cube gives its own result
@@ -877,6 +955,16 @@ def run_lattice(case):
     for klass, word_index in words[::9]:
         for lane in (0, 1):
             case.lattice_check(klass, word_index, lane)
+
+    # STATUS read 0 to 7 cycles after a lattice read, one read each time. The handshake cannot be back to idle in the
+    # cycle in which the read completes, so the earliest of these reads to see lattice_read_valid must see lattice_busy.
+    for delay in range(8):
+        case.r_packet(cc.OP_LATTICE_READ, cc.lattice_address(*words[delay], delay % 2))
+        case.r_idle(delay)
+        case.read(cc.ADDR_STATUS, masks=[FULL & ~(READ_VALID | LATTICE_BUSY)], record=True)
+        case.r_poll(cc.ADDR_STATUS, READ_VALID | LATTICE_BUSY, READ_VALID)
+        case.read_valid = True
+    case.r_rule(READ_VALID, READ_VALID, LATTICE_BUSY)
 
     # A write that meets a core reset is dropped
     old = case.lattice.word(*words[0])
@@ -1291,6 +1379,7 @@ RUNS = {
     'clip': (run_clip, 6),
     'ring': (run_ring, 7),
     'units': (run_units, 8),
+    'aborts': (run_aborts, 9),
 }
 
 

@@ -13,6 +13,8 @@ module color_corrector_tb;
   localparam logic [3:0] OP_CHECK = 4'd5;
   localparam logic [3:0] OP_END = 4'd6;
   localparam logic [3:0] OP_POLL = 4'd7;
+  localparam logic [3:0] OP_DELAY = 4'd8;
+  localparam logic [3:0] OP_RULE = 4'd9;
   localparam logic [3:0] OP_HEADER = 4'd15;
   localparam logic [31:0] MAGIC = 32'h1CC0_CA5E;
   localparam int MAX_REPORTED = 20;
@@ -111,6 +113,7 @@ module color_corrector_tb;
   logic [127:0] ring_program [RING_WORDS];
   int video_mark = 0;
   int ring_mark = 0;
+  realtime ring_mark_time = 0;
   logic [31:0] junk = 32'h5EED_1234;
 
   function automatic logic [31:0] next_junk();
@@ -173,6 +176,7 @@ module color_corrector_tb;
         OP_IDLE: repeat (entry[31:0]) video_idle(entry[155]);
         OP_MARK: video_mark = entry[31:0];
         OP_WAIT: while (ring_mark < int'(entry[31:0])) video_idle(rst_n);
+        OP_DELAY: while ($realtime < ring_mark_time + entry[31:0] * 1ps) video_idle(entry[155]);
         OP_CHECK:
           if (ring_mark < int'(entry[31:0]))
             fail($sformatf("video program %0d: ring mark %0d not reached in time (at %0d)", pc, entry[31:0], ring_mark));
@@ -247,13 +251,16 @@ module color_corrector_tb;
   int ring_words_checked = 0;
   int ring_pc = 0;
   int ring_expect_pc = 0;
+  logic ring_expect_record = 1'b0;
+  logic [31:0] samples[$];
 
   // One ring_clk cycle: judge the output of the word driven in the previous cycle, then drive the next one.
   task automatic ring_step(input logic level, input logic valid, input logic sop, input logic [31:0] data,
                            input logic expect_valid, input logic expect_sop, input logic [31:0] expect_data,
-                           input logic [31:0] expect_mask, output logic [31:0] seen);
+                           input logic [31:0] expect_mask, input logic record, output logic [31:0] seen);
     @(negedge ring_clk);
     seen = ring_out_data;
+    if (ring_expect_record) samples.push_back(ring_out_data);
     if (ring_cycle > ring_reset_cycle + 2) begin
       if (ring_out_valid !== ring_expect_valid || ring_out_sop !== ring_expect_sop ||
           ((ring_out_data ^ ring_expect_data) & ring_expect_mask) !== 32'h0)
@@ -272,11 +279,12 @@ module color_corrector_tb;
     ring_expect_sop = expect_sop;
     ring_expect_data = expect_valid ? expect_data : 32'h0;
     ring_expect_mask = expect_valid ? expect_mask : 32'hFFFF_FFFF;
+    ring_expect_record = record;
   endtask
 
   task automatic ring_idle(input logic level);
     logic [31:0] seen;
-    ring_step(level, 1'b0, 1'b0, 32'h0, 1'b0, 1'b0, 32'h0, 32'hFFFF_FFFF, seen);
+    ring_step(level, 1'b0, 1'b0, 32'h0, 1'b0, 1'b0, 32'h0, 32'hFFFF_FFFF, 1'b0, seen);
   endtask
 
   // Read a register with one-word read packets until its masked value matches.
@@ -285,9 +293,9 @@ module color_corrector_tb;
     logic [31:0] seen;
     int tries = 0;
     forever begin
-      ring_step(ring_rst_n, 1'b1, 1'b1, header, 1'b1, 1'b1, header | 32'h8000_0000, 32'hFFFF_FFFF, seen);
-      ring_step(ring_rst_n, 1'b1, 1'b0, 32'h0, 1'b1, 1'b0, 32'h0, 32'h0, seen);
-      ring_step(ring_rst_n, 1'b1, 1'b0, 32'h0, 1'b1, 1'b0, 32'h0, 32'hFFFF_FFFF, seen);
+      ring_step(ring_rst_n, 1'b1, 1'b1, header, 1'b1, 1'b1, header | 32'h8000_0000, 32'hFFFF_FFFF, 1'b0, seen);
+      ring_step(ring_rst_n, 1'b1, 1'b0, 32'h0, 1'b1, 1'b0, 32'h0, 32'h0, 1'b0, seen);
+      ring_step(ring_rst_n, 1'b1, 1'b0, 32'h0, 1'b1, 1'b0, 32'h0, 32'hFFFF_FFFF, 1'b0, seen);
       ring_idle(ring_rst_n);
       tries++;
       if ((seen & entry[31:0]) === entry[63:32]) return;
@@ -300,6 +308,23 @@ module color_corrector_tb;
     end
   endtask
 
+  // Of the recorded words, in the order taken, the first that matches the condition must have every required bit set.
+  task automatic ring_rule(input logic [127:0] entry);
+    logic [31:0] condition_mask = entry[95:64];
+    logic [31:0] condition = entry[63:32];
+    logic [31:0] required = entry[31:0];
+    int first = -1;
+    foreach (samples[k])
+      if (first < 0 && (samples[k] & condition_mask) === condition) first = k;
+    if (first >= 0 && (samples[first] & required) !== required)
+      fail($sformatf("ring program %0d: recorded word %0d of %0d reads %h, first to match %h under %h, lacks bits %h",
+                     ring_pc, first + 1, samples.size(), samples[first], condition, condition_mask, required));
+    if (first < 0 && entry[118])
+      fail($sformatf("ring program %0d: none of %0d recorded words matches %h under %h", ring_pc, samples.size(),
+                     condition, condition_mask));
+    samples.delete();
+  endtask
+
   task automatic ring_driver();
     int pc = 1;
     logic [127:0] entry;
@@ -309,11 +334,15 @@ module color_corrector_tb;
       ring_pc = pc;
       case (entry[127:124])
         OP_BEAT: ring_step(entry[123], entry[122], entry[121], entry[95:64], entry[120], entry[119], entry[63:32],
-                           entry[31:0], seen);
+                           entry[31:0], entry[118], seen);
         OP_IDLE: repeat (entry[31:0]) ring_idle(entry[123]);
-        OP_MARK: ring_mark = entry[31:0];
+        OP_MARK: begin
+          ring_mark = entry[31:0];
+          ring_mark_time = $realtime;
+        end
         OP_WAIT: while (video_mark < int'(entry[31:0])) ring_idle(ring_rst_n);
         OP_POLL: ring_poll(entry);
+        OP_RULE: ring_rule(entry);
         OP_END: begin
           ring_idle(ring_rst_n);
           return;
