@@ -70,7 +70,8 @@
       "+test=curves",
       "+test=clip",
       "+test=ring",
-      "+test=units"
+      "+test=units",
+      "+test=aborts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -291,7 +291,9 @@ Core reset alone (``rst_n``):
   register map); the active segment tables keep their contents, unused while their units are bypassed;
 - STATUS.core_ready reads 0, and the ring refuses commits and lattice accesses until it reads 1 again;
 - a commit pending at the core reset ends without loading once the core is out of reset: commit_aborted is set and
-  commit_pending clears;
+  commit_pending clears. An at-once commit that was accepted onto a pending commit at frame is not lost with it: when
+  the aborted handshake has returned, the ring requests it again and every stage loads at once. commit_pending stays
+  set, and the shadow registers frozen, until that second handshake has returned;
 - a lattice access in flight completes after the reset as dropped (lattice_dropped set);
 - the lattice contents are kept.
 

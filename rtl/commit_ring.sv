@@ -46,8 +46,14 @@ module commit_ring (
   state_t state;
   logic   handshake_idle;
   logic   promote_now;
+  logic   once_accepted;            // an at-once commit was accepted onto this handshake
+  logic   result_held;              // the core's result, kept from its acknowledge
+  logic   retry;
 
-  assign handshake_idle = (state == IDLE) | ((state == RELEASE) & ~acknowledge_sync);
+  // An at-once commit accepted onto a commit at frame that a core reset then aborts would be lost, so it is requested
+  // again as soon as the aborted handshake has returned. The commit stays pending, and the shadows frozen, meanwhile.
+  assign retry = (state == RELEASE) & ~acknowledge_sync & once_accepted & result_held;
+  assign handshake_idle = (state == IDLE) | ((state == RELEASE) & ~acknowledge_sync & ~retry);
   assign pending = ~handshake_idle;
   assign frozen = pending | defaults_pending;
 
@@ -89,12 +95,15 @@ module commit_ring (
       promote <= 1'b0;
       cancel <= 1'b0;
       defaults_pending <= 1'b1;
+      once_accepted <= 1'b0;
+      result_held <= 1'b0;
     end else begin
       case (state)
         REQUEST: begin
           if (acknowledge_sync) begin
             state <= RELEASE;
             request <= 1'b0;
+            result_held <= result_aborted;
           end
         end
         RELEASE: begin
@@ -106,7 +115,19 @@ module commit_ring (
         end
       endcase
 
-      if (start & can_start & ~ring_rst) begin
+      if (handshake_idle | retry) begin
+        once_accepted <= 1'b0;
+      end else if (start & start_at_once) begin
+        once_accepted <= 1'b1;
+      end
+
+      if (retry) begin
+        state <= REQUEST;
+        request <= 1'b1;
+        request_at_once <= 1'b1;
+        promote <= 1'b0;
+        cancel <= 1'b0;
+      end else if (start & can_start & ~ring_rst) begin
         state <= REQUEST;
         request <= 1'b1;
         request_at_once <= start_at_once;
