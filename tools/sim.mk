@@ -4,7 +4,7 @@ SIM_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 POPPY ?= poppy
 SIM_DIR ?= build/sim
-BENCH_RUNS ?= workload resets lattice commits curves clip ring units
+BENCH_RUNS ?= workload resets lattice commits curves clip ring units aborts
 BENCH_PERIOD_NS ?= 0.941
 BENCH_RTL ?= rtl/cc_pkg.sv $(filter-out rtl/cc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB ?= tb/kit_cells.sv tb/fakeram_model.sv tb/color_corrector_tb.sv
