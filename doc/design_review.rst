@@ -59,13 +59,15 @@ plusargs (tb/README.rst).
      - A commit at frame waits forever while video is stopped, and blocks every later write and commit.
      - medium
      - An at-once commit promotes a waiting commit at frame.
-     - bench ``test=commits``
+     - bench ``test=commits``; bench ``test=aborts`` (an at-once commit after a core reset has aborted a commit at
+       frame)
    * - DR-8
      - With ``scan_en`` held by case analysis in the flow, gated registers are untimed in shift mode and their hold is
        never repaired.
      - medium
      - The flow's SDC leaves ``scan_en`` free; only the sign-off modes hold it.
-     - sign-off timing in shift mode on the routed design, hold at FF included (runs/signoff-1.rst, signoff-2.rst)
+     - sign-off timing in shift mode on the routed design, hold at FF included: +8.9 ps at FF, +497.0 ps of setup at
+       SS (runs/signoff-4.rst)
    * - DR-9
      - A cycle leaves about 730 ps of logic, and a single-stage 12 x 12 multiplier needs about 780 ps placed.
      - medium
@@ -76,25 +78,25 @@ plusargs (tb/README.rst).
      - medium
      - ``clk`` near x = 145 um on the south edge, the north row flipped so every macro clock pin faces the band, macro
        clocks on the register tree.
-     - the clock insertion check at SS: 267.9 ps latest and 248.7 ps mean over all flops and macro clock pins
-       (runs/route-4.rst)
+     - the clock insertion check at SS: 265.7 ps latest and 246.7 ps mean over all flops and macro clock pins
+       (runs/route-5.rst, run route-6)
    * - DR-11
      - Hold buffers at the 2,208 macro inputs were missing from the size plan.
      - medium
      - Macros clocked about 40 ps ahead of their feeding registers; the routed cell count is reported beside the
        synthesized one.
-     - routed against synthesized cell count, 130,355 against 104,139 (runs/route-4.rst)
+     - routed against synthesized cell count, 131,330 against 104,968 (runs/route-5.rst, run route-6)
    * - DR-12
      - With one domain per chain, four ring chains and twelve core chains differ by 17%.
      - medium
      - The split between domains makes the longest chain shortest; the 10% rule holds within each domain.
-     - scripts/check_floorplan.tcl on the placed design: 12 ``clk`` chains of 1,254 to 1,255 flops and 4
-       ``ring_clk`` chains of 1,050 (runs/route-4.rst)
+     - scripts/check_floorplan.tcl on the placed design: 12 ``clk`` chains of 1,255 flops and 4 ``ring_clk``
+       chains of 1,050 to 1,051 (run route-6)
    * - DR-13
      - All shadow registers in one corner congest its two open sides.
      - medium
      - Each shadow copy sits beside its active copy; only the ring's write bus travels.
-     - global route: no edge over its capacity (runs/route-4.rst)
+     - global route: no edge over its capacity (runs/route-5.rst, route-5 and route-6)
    * - R-1
      - Segment 0 fitted through the power curve's start turns sub-black input (BT.1886, code 37 narrow range) into
        light brighter than the result for the same positive offset, so undershoot becomes bright outlines.
