@@ -245,7 +245,7 @@ check-rc_correlation: check-slacks
 # Estimates under other wire settings against the same extracted slacks (runs/correlation-2.rst)
 rc-trials: check-slacks
 	CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/slacks $(PNR_RUN) scripts/wire_rc_trials.tcl > $(CHECKS_DIR)/rc_trials.log 2>&1
-	@grep -E '^(trial|extracted)' $(CHECKS_DIR)/rc_trials.log
+	@grep -E '^(trial|extracted|nets of)' $(CHECKS_DIR)/rc_trials.log
 
 check-stage_margins: check-slacks
 	$(call own_check,stage_margins,python3 scripts/compare_slacks.py margins $(CHECKS_DIR)/slacks $(TECH_MARGINS))
