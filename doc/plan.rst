@@ -311,3 +311,8 @@ RTL freeze
 The RTL is frozen from the commit that holds the lattice macros off during scan shift (``lattice_bank``: chip and write
 enables gated by ``scan_en``), the last change that the layout runs called for. The outline in the Floorplan section is
 fixed with it. After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+Changes after freeze:
+
+- Commit c7592cb: the ring side requests an at-once commit again when a core reset aborts the commit at frame that it
+  was accepted onto. Reason: the bench's ``aborts`` run failed, because such a commit was accepted and never loaded.
