@@ -48,5 +48,9 @@ The project's own checks after it::
     signoff: SIGNOFF PASS color_corrector: 28 passed; ..., own checks: 7 of 8 passed, failed: rc_correlation
 
 ``make signoff`` therefore exits with an error, as it must while an own check fails. The RC correlation stays open in
-signoff/pending (runs/correlation-2.rst). The DRC deck ran on a seeded sample of 157 windows, as the command does for a
-die of this size, so the other 625 windows were not checked by it.
+signoff/pending (runs/correlation-2.rst).
+
+The DRC deck ran on a seeded sample of 157 of the die's 782 windows, as the command does for a die of this size. Three
+more draws on the same GDS, ``signoff run --only drc --seed N`` with N = 2, 3 and 4, each on 157 windows, passed too,
+with no judged marker. The draws may overlap, so at least 154 windows, a fifth of the die or more, were not checked
+by any of them.
