@@ -76,3 +76,10 @@ max = 40
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: a 3:2 core of 335.718 x 223.830 um at 53% utilization of the measured
+# area, with its 1.08 um margin; die 337.878 x 225.990 um.
+[[goal]]
+figure = "die_area_um2"
+max = 76360
