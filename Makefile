@@ -44,7 +44,7 @@ endef
 
 # TECHNOLOGY
 tech:
-	$(call stage,tech,tech/setup.tcl,tclsh tech/setup.tcl $(TECH_DIR))
+	$(call stage,tech,tech/setup.tcl tech/layer_capacitance.tsv,tclsh tech/setup.tcl $(TECH_DIR))
 
 # SYNTHESIS
 synth: tech
@@ -169,7 +169,7 @@ SCAN_CHAINS := $(FLOW_DIR)/scan_chains.tsv
 OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix rc_correlation stage_margins route_equivalence
 SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 
-.PHONY: signoff own-checks check-slacks rc-trials own-check-faults $(addprefix check-,$(OWN_CHECKS))
+.PHONY: signoff own-checks check-slacks rc-trials layer-rc-fit own-check-faults $(addprefix check-,$(OWN_CHECKS))
 
 signoff: final views
 	@mkdir -p $(CHECKS_DIR)
@@ -246,6 +246,11 @@ check-rc_correlation: check-slacks
 rc-trials: check-slacks
 	CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/slacks $(PNR_RUN) scripts/wire_rc_trials.tcl > $(CHECKS_DIR)/rc_trials.log 2>&1
 	@grep -E '^(trial|extracted|nets of)' $(CHECKS_DIR)/rc_trials.log
+
+# Each routing layer's capacitance per um on the routed layout, for tech/layer_capacitance.tsv
+layer-rc-fit: check-slacks
+	CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/slacks $(PNR_RUN) scripts/layer_rc_fit.tcl > $(CHECKS_DIR)/layer_rc_fit.log 2>&1
+	python3 scripts/layer_rc_fit.py $(CHECKS_DIR)/slacks/layer_wire.tsv
 
 check-stage_margins: check-slacks
 	$(call own_check,stage_margins,python3 scripts/compare_slacks.py margins $(CHECKS_DIR)/slacks $(TECH_MARGINS))

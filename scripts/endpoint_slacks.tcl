@@ -37,10 +37,19 @@ switch $stage {
     set parasitics "no wires"
   }
   place -
-  cts -
-  estimate {
+  cts {
     estimate_parasitics -placement
     set parasitics "placement estimate from the layer RC"
+  }
+  estimate {
+    # The pre-route estimate is the one that the last repair before detailed routing reads: a
+    # global route of the routed design's cells, priced by the layer RC.
+    remove_fillers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    global_route
+    estimate_parasitics -global_routing
+    set parasitics "global route estimate from the layer RC"
   }
   grt {
     estimate_parasitics -global_routing

@@ -115,6 +115,19 @@ proc rule_table {rules header} {
   return $rows
 }
 
+# The routing layers' capacitance is taken from the extraction of a routed layout of this block
+# (tech/layer_capacitance.tsv), because the rules' wire between full planes, with neighbours on
+# both sides, reads the sparse upper layers too heavy and M4 to M7 heavier than M2 and M3.
+set measured_capacitance {}
+set handle [open [need [file join [file dirname [info script]] layer_capacitance.tsv]]]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match layer* $line]} continue
+  lassign [split $line "\t"] layer capacitance
+  if {![string is double -strict $capacitance]} { error "unreadable line in layer_capacitance.tsv: $line" }
+  dict set measured_capacitance $layer $capacitance
+}
+close $handle
+
 set rc_lines {}
 foreach level {1 2 3 4 5 6 7 8 9} {
   set layer M$level
@@ -141,7 +154,12 @@ foreach level {1 2 3 4 5 6 7 8 9} {
   }
   if {$capacitance eq ""} { error "no spacing $spacing in '$header'" }
   set c($layer) [format %.5g $capacitance]
-  lappend rc_lines "# $layer: R from 'Metal $level RESOVER 0', C from '$header' at $spacing um"
+  if {[dict exists $measured_capacitance $layer]} {
+    lappend rc_lines "# $layer: R from 'Metal $level RESOVER 0', C measured on a routed layout ($c($layer) from '$header' at $spacing um)"
+    set c($layer) [dict get $measured_capacitance $layer]
+  } else {
+    lappend rc_lines "# $layer: R from 'Metal $level RESOVER 0', C from '$header' at $spacing um"
+  }
   lappend rc_lines "set_layer_rc -layer $layer -resistance $r($layer) -capacitance $c($layer)"
 }
 
@@ -160,9 +178,8 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-# Signal nets are estimated on the mean of M2 to M6. The router puts 93% of the signal wire
-# there in nearly equal shares, and the mean of M2 to M4 alone left the estimate 5.9% under
-# the extracted wire capacitance. The clock tree is routed on M5 and above.
+# Before global routing, signal nets are estimated on the mean of M2 to M6, where the router puts
+# 93% of the signal wire. The clock tree is routed on M5 and above.
 lappend rc_lines "set_wire_rc -signal -layers {M2 M3 M4 M5 M6}"
 lappend rc_lines "set_wire_rc -clock -layer M5"
 
