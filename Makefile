@@ -122,11 +122,13 @@ views: final
 	$(call stage,views_ff,$(VIEW_INPUTS),VIEW_CORNER=ff $(PNR_RUN) flow/views.tcl)
 	@ls $(FLOW_DIR)/views
 
-doc/layout.png: $(FLOW_DIR)/final.gds flow/picture.py
-	$(KLAYOUT) -zz -r flow/picture.py -rd gds_file=$(FLOW_DIR)/final.gds -rd png_file=$@
+doc/layout.png: $(FLOW_DIR)/final.def $(TECH_DIR)/libs.tcl flow/picture.py
+	$(KLAYOUT) -zz -r flow/picture.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def -rd png_file=$@
 
 picture: final
 	$(MAKE) doc/layout.png
+	$(KLAYOUT) -zz -r flow/picture.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def \
+	  -rd clock_png=$(FLOW_DIR)/clock_tree.png
 
 # CHECKS
 equivalence: scan_stitch
