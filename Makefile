@@ -122,6 +122,38 @@ views: final
 	$(call stage,views_ff,$(VIEW_INPUTS),VIEW_CORNER=ff $(PNR_RUN) flow/views.tcl)
 	@ls $(FLOW_DIR)/views
 
+# Chip integration receives one folder. Each mode's constraints go into it as plain SDC, which a
+# second, clean session reads back. make handoff then checks the LEF and Liberty views.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_INPUTS := $(FLOW_DIR)/final.def $(FLOW_DIR)/views/color_corrector_ss.spef flow/handoff.tcl $(FLOW_COMMON)
+HANDOFF_VIEWS := color_corrector.lef color_corrector.v color_corrector_func.sdc color_corrector_shift.sdc \
+  $(foreach corner,ss tt ff,color_corrector_$(corner).lib color_corrector_$(corner).spef)
+
+.PHONY: handoff handoff-folder
+
+handoff-folder: views
+	$(call stage,handoff_func,$(HANDOFF_INPUTS),{ HANDOFF_MODE=func HANDOFF_STEP=write $(PNR_RUN) flow/handoff.tcl \
+	  && HANDOFF_MODE=func HANDOFF_STEP=read $(PNR_RUN) flow/handoff.tcl; })
+	$(call stage,handoff_shift,$(HANDOFF_INPUTS),{ HANDOFF_MODE=shift HANDOFF_STEP=write $(PNR_RUN) flow/handoff.tcl \
+	  && HANDOFF_MODE=shift HANDOFF_STEP=read $(PNR_RUN) flow/handoff.tcl; })
+	@grep -h '^handoff sdc .*: read back' $(LOGS)/handoff_func.log $(LOGS)/handoff_shift.log
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/tech $(HANDOFF_DIR)/runs
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/color_corrector.gds
+	cp $(addprefix $(FLOW_DIR)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)
+	cp $(TECH_DIR)/*.tcl $(TECH_MARGINS) $(HANDOFF_DIR)/tech
+	cp runs/correlation-*.rst $(HANDOFF_DIR)/runs
+	@{ echo "commit $$(git rev-parse HEAD)"; \
+	  changes=$$(git status --porcelain | wc -l); \
+	  if [ $$changes -eq 0 ]; then echo "work tree clean"; else echo "work tree modified ($$changes paths)"; fi; \
+	  cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | while read -r file; do \
+	    printf '%12s  %s  %s\n' $$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d' ' -f1) "$$file"; done; \
+	} > $(HANDOFF_DIR)/MANIFEST
+	@cat $(HANDOFF_DIR)/MANIFEST
+
+handoff: handoff-folder
+	@$(MAKE) --no-print-directory -k -o final -o handoff-folder check-view_lef check-view_liberty
+
 doc/layout.png: $(FLOW_DIR)/final.def $(TECH_DIR)/libs.tcl flow/picture.py
 	$(KLAYOUT) -zz -r flow/picture.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def -rd png_file=$@
 
@@ -263,6 +295,16 @@ check-route_equivalence: final
 	  && echo "route_equivalence: PASS $(FINAL_NETLIST) proved equal to the RTL with scan_en at 0" \
 	  || echo "route_equivalence: FAIL no proof that $(FINAL_NETLIST) equals the RTL")
 
+# The hand-off views against the routed layout. make handoff runs these two, make signoff does not.
+.PHONY: check-view_lef check-view_liberty
+
+check-view_lef: handoff-folder
+	$(call own_check,view_lef,python3 scripts/check_view_lef.py $(HANDOFF_DIR)/color_corrector.lef $(FLOW_DIR)/final.def)
+
+check-view_liberty: handoff-folder
+	$(call own_check,view_liberty,CHECK_DB=$(FINAL_DB) CHECK_THREADS=$(THREADS) python3 scripts/check_view_liberty.py \
+	  '$(PNR_RUN)' $(HANDOFF_DIR) $(CHECKS_DIR)/view_liberty)
+
 # BAD INPUTS OF THE OWN CHECKS
 # Each check must fail on its bad input from tests/cases/, and the slack comparisons must also
 # pass on a case that meets them.
@@ -275,7 +317,7 @@ define fault
 	else echo "$(2): NOT $(4) ($(FAULTS_DIR)/$(2).log)"; exit 1; fi
 endef
 
-own-check-faults: final
+own-check-faults: final views
 	$(call fault,scan_flush,scan_gate_off,sed -f tests/cases/scan_gate_off.sed $(FINAL_NETLIST) \
 	  > $(FAULTS_DIR)/scan_gate_off.v && scripts/scan_flush.sh $(FAULTS_DIR)/scan_gate_off.v $(SCAN_CHAINS) \
 	  $(FAULTS_DIR)/scan_gate_off $(CHECK_SIM),FAIL)
@@ -304,6 +346,13 @@ own-check-faults: final
 	$(call fault,route_equivalence,inverted_output,awk -f tests/cases/inverted_output.awk $(FINAL_NETLIST) \
 	  > $(FAULTS_DIR)/inverted_output.v && $(EQUIV_RUN) $(TECH_DIR) $(FAULTS_DIR)/inverted_output.v $(SYNTH_DIR)/stages \
 	  $(FAULTS_DIR)/equivalence $(RTL_FILES) && echo "route_equivalence: PASS" || echo "route_equivalence: FAIL",FAIL)
+	$(call fault,view_lef,shifted_pin,awk -v 'pin=vid_out_tdata[3]' -f tests/cases/shifted_pin.awk \
+	  $(FLOW_DIR)/views/color_corrector.lef > $(FAULTS_DIR)/shifted_pin.lef \
+	  && python3 scripts/check_view_lef.py $(FAULTS_DIR)/shifted_pin.lef $(FLOW_DIR)/final.def,FAIL)
+	$(call fault,view_liberty,scaled_arc,awk -v 'pin=vid_out_tdata[21]' -f tests/cases/scaled_arc.awk \
+	  $(FLOW_DIR)/views/color_corrector_ss.lib > $(FAULTS_DIR)/scaled_arc.lib \
+	  && CHECK_DB=$(FINAL_DB) CHECK_THREADS=$(THREADS) python3 scripts/check_view_liberty.py '$(PNR_RUN)' \
+	  $(FLOW_DIR)/views $(FAULTS_DIR)/scaled_arc --lib ss=$(FAULTS_DIR)/scaled_arc.lib,FAIL)
 
 # CI
 # Every step runs, and the summary line counts the steps that passed and failed.

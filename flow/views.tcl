@@ -1,5 +1,7 @@
 set flow_corners [string tolower $::env(VIEW_CORNER)]
+set threads [thread_count]
 source [file join [file dirname [info script]] common.tcl]
+set_thread_count $threads
 
 load_stage final
 set views_dir [file join $build_dir views]
