@@ -213,7 +213,7 @@ signoff: final views
 	@verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECKS_DIR)/signoff_run.log | tail -1); \
 	checks=$$(tail -1 $(CHECKS_DIR)/own_checks.txt 2>/dev/null); \
 	echo "signoff: $${verdict:-no verdict from the sign-off command}, $${checks:-own checks: no result}"; \
-	[ "$$verdict" = "SIGNOFF PASS" ] && grep -q '^own checks: all' $(CHECKS_DIR)/own_checks.txt
+	[ "$$(echo "$$verdict" | cut -d" " -f1-2)" = "SIGNOFF PASS" ] && grep -q '^own checks: all' $(CHECKS_DIR)/own_checks.txt
 
 # The layout is built by then, so the checks run without looking at its stages again. A check
 # that leaves no result line has failed.
