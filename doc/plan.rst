@@ -274,7 +274,8 @@ it and to 53% within 2 points.
 - The west 161 um hold the front end, lane 0 in the north half and lane 1 in the south half, flowing west to east. The
   active segment tables lie between the two lanes with their shadow copies beside them. The ring node and the lattice
   loader lie in the south-west corner beside their pins, and only the ring's narrow write bus and enables travel from
-  there.
+  there. The placer has no fence there, and on the routed layouts the two lanes' front ends mix across the
+  west region, with the tables and shadow copies in its middle (doc/layout.png).
 
 Clock tree and power grid
 -------------------------
@@ -297,6 +298,42 @@ to its setup, and about 70 ps to clock skew and 5% OCV, which leaves about 730 p
 and multipliers wider than about 9 x 9 are split over two stages. LVT is the base flavor, SLVT is allowed on up to 28% of
 the instances, and RVT serves hold buffers. The macro's read data arrives 218 ps after its clock (typical view, derated
 10%), so the stage after the macro holds only the three-way node select and the read register.
+
+Wire estimates and stage margins
+--------------------------------
+
+Each stage of the flow repairs timing on its own view of the wires:
+
+============ =================================================== ==============
+Stage        Wires                                               Setup margin
+============ =================================================== ==============
+synthesis    none (the timing view of the flow)                  170 ps
+floorplan    none                                                170 ps
+placement    placement estimate, the mean of M2 to M6 per um     100 ps
+clock tree   placement estimate                                  85 ps
+global route global-route estimate, each net's own layers        15 ps
+route, ECO   OpenRCX extraction with the kit's rules             10 ps
+============ =================================================== ==============
+
+Both estimates price wire by the layer RC of the technology setup (tech/README.rst). The resistance of each layer is
+the extraction rules' value, and the capacitance of M2 to M7 is measured on a routed layout of this block: the
+extracted capacitance per routed um of the nets that run mostly on one layer (run route-6, tech/layer_capacitance.tsv).
+The rules' own values take a wire between full planes with close neighbours, which overstates the sparse upper layers
+by up to 42%.
+
+The global-route estimate is the pre-route estimate that the RC correlation judges, because it is the last one that a
+repair works on before detailed routing, and because only it knows each net's layers. The nets of the critical adder
+chains run mostly on M2 and M3 between neighbouring cells, and the placement estimate, which prices every net at the
+mean of M2 to M6 between pin centres, reads them about 20% heavy (runs/correlation-3.rst). It is used only while the
+placement is still changing, where the margins cover it.
+
+A stage's margin is the setup slack that it keeps in hand for what later stages lose. Synthesis and the floorplan time
+no wires and no clock tree, so their margin covers the wires, the tree's skew and 5% OCV on up to 350 ps of insertion,
+and what the placement does to the logic. The placement and clock tree stages' margins cover the estimate's error and
+the slack that the global-route stage gives back for area on paths that met, which reached 95 ps on single endpoints
+of run route-7. The margins of the last two stages cover the difference between the global route and the router's
+wires, and the ECO. Each margin was set from the routed runs so that no stage is more than 20 ps optimistic on the
+200 worst setup endpoints net of its margin (runs/correlation-1.rst, route-3.rst, route-5.rst, route-7.rst).
 
 Verification
 ------------

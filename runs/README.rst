@@ -22,10 +22,14 @@ route-5 (route-5.rst)               f2d9c85    GDS, views   +30.4       0       
 signoff-3 (signoff-3.rst)           f2d9c85    sign-off     pass        pass       pass       n/a      0     n/a         n/a
 route-6 (route-5.rst)               5dd942d    GDS, views   +32.4       0          +9.3       0        0     39,855      131,330
 signoff-4 (signoff-4.rst)           c5e7100    sign-off     +42.9       0          +8.9       n/a      0     n/a         n/a
+route-7 (route-7.rst)               250101b    GDS, views   +23.1       0          +7.0       0        0     not kept    132,019
+route-8 (route-7.rst)               0113a2e    GDS, views   +30.0       0          +8.0       0        0     39,928      132,333
+signoff-5 (signoff-5.rst)           fc2e630    sign-off     +43.6       0          +7.8       n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
 route-2 on, the WNS and hold are the routed figures (hold at FF), overflow counts global routing edges over their real
 capacity, DRC counts the router's violations, and instances leave out fill and decap. Sign-off rows give the command's
-own timing and, for DRC, the markers it judges; signoff-1 was stopped before its DRC check. From route-5 on, the routed figures are those after the hold ECO, and the outline is the frozen one. route-1 and route-2 ran with the flow scripts that
+own timing and, for DRC, the markers it judges; signoff-1 was stopped before its DRC check. From route-5 on, the routed figures are those after the hold ECO, and the outline is the frozen one. From route-7 on, the
+layer capacitance is the one measured on route-6 (correlation-3.rst). route-1 and route-2 ran with the flow scripts that
 landed in 8cd355d, and with a copy of the constraints that named 12 ``clk`` scan chains.
