@@ -66,8 +66,8 @@ plusargs (tb/README.rst).
        never repaired.
      - medium
      - The flow's SDC leaves ``scan_en`` free; only the sign-off modes hold it.
-     - sign-off timing in shift mode on the routed design, hold at FF included: +8.9 ps at FF, +497.0 ps of setup at
-       SS (runs/signoff-4.rst)
+     - sign-off timing in shift mode on the routed design, hold at FF included: +7.8 ps at FF, +473.3 ps of setup at
+       SS (runs/signoff-5.rst)
    * - DR-9
      - A cycle leaves about 730 ps of logic, and a single-stage 12 x 12 multiplier needs about 780 ps placed.
      - medium
@@ -78,25 +78,25 @@ plusargs (tb/README.rst).
      - medium
      - ``clk`` near x = 145 um on the south edge, the north row flipped so every macro clock pin faces the band, macro
        clocks on the register tree.
-     - the clock insertion check at SS: 265.7 ps latest and 246.7 ps mean over all flops and macro clock pins
-       (runs/route-5.rst, run route-6)
+     - the clock insertion check at SS: 272.4 ps latest and 251.1 ps mean over all flops and macro clock pins
+       (runs/signoff-5.rst, run route-8)
    * - DR-11
      - Hold buffers at the 2,208 macro inputs were missing from the size plan.
      - medium
      - Macros clocked about 40 ps ahead of their feeding registers; the routed cell count is reported beside the
        synthesized one.
-     - routed against synthesized cell count, 131,330 against 104,968 (runs/route-5.rst, run route-6)
+     - routed against synthesized cell count, 132,333 against 107,217 (runs/route-7.rst, run route-8)
    * - DR-12
      - With one domain per chain, four ring chains and twelve core chains differ by 17%.
      - medium
      - The split between domains makes the longest chain shortest; the 10% rule holds within each domain.
      - scripts/check_floorplan.tcl on the placed design: 12 ``clk`` chains of 1,255 flops and 4 ``ring_clk``
-       chains of 1,050 to 1,051 (run route-6)
+       chains of 1,050 to 1,051 (run route-8)
    * - DR-13
      - All shadow registers in one corner congest its two open sides.
      - medium
      - Each shadow copy sits beside its active copy; only the ring's write bus travels.
-     - global route: no edge over its capacity (runs/route-5.rst, route-5 and route-6)
+     - global route: no edge over its capacity (runs/route-7.rst, route-7 and route-8)
    * - R-1
      - Segment 0 fitted through the power curve's start turns sub-black input (BT.1886, code 37 narrow range) into
        light brighter than the result for the same positive offset, so undershoot becomes bright outlines.
