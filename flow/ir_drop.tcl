@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source [file join $tech_dir rc.tcl]
 extract_parasitics -ext_model_file $tech_rcx_rules
+set spef [file join $build_dir ir_tt.spef]
+write_spef $spef
+read_spef $spef
 
 # MACRO POWER
 # Each lattice macro is counted at its budget in place of its Liberty power.
