@@ -203,7 +203,7 @@ SCAN_CHAINS := $(FLOW_DIR)/scan_chains.tsv
 OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix rc_correlation stage_margins route_equivalence
 SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 
-.PHONY: signoff own-checks check-slacks rc-trials layer-rc-fit own-check-faults $(addprefix check-,$(OWN_CHECKS))
+.PHONY: signoff own-checks check-slacks rc-trials layer-rc-fit integration-figures own-check-faults $(addprefix check-,$(OWN_CHECKS))
 
 signoff: final views
 	@mkdir -p $(CHECKS_DIR)
@@ -285,6 +285,19 @@ rc-trials: check-slacks
 layer-rc-fit: check-slacks
 	CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/slacks $(PNR_RUN) scripts/layer_rc_fit.tcl > $(CHECKS_DIR)/layer_rc_fit.log 2>&1
 	python3 scripts/layer_rc_fit.py $(CHECKS_DIR)/slacks/layer_wire.tsv
+
+# Figures of doc/integration.rst, in both modes at SS, TT and FF
+integration-figures: final
+	@rm -rf $(CHECKS_DIR)/integration
+	@mkdir -p $(CHECKS_DIR)/integration
+	@for mode in func shift; do for corner in ss tt ff; do \
+	  log=$(CHECKS_DIR)/integration/$${mode}_$$corner.log; \
+	  CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/integration CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_THREADS=$(THREADS) $(PNR_RUN) scripts/integration_timing.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; echo "integration figures: $$mode $$corner failed ($$log)"; exit 1; }; \
+	  grep -E '^(arrival|ports|hold|scan_en) ' $$log; \
+	done; done
+	python3 scripts/pin_map.py $(FLOW_DIR)/final.def
 
 check-stage_margins: check-slacks
 	$(call own_check,stage_margins,python3 scripts/compare_slacks.py margins $(CHECKS_DIR)/slacks $(TECH_MARGINS))
