@@ -25,6 +25,7 @@ signoff-4 (signoff-4.rst)           c5e7100    sign-off     +42.9       0       
 route-7 (route-7.rst)               250101b    GDS, views   +23.1       0          +7.0       0        0     not kept    132,019
 route-8 (route-7.rst)               0113a2e    GDS, views   +30.0       0          +8.0       0        0     39,928      132,333
 signoff-5 (signoff-5.rst)           fc2e630    sign-off     +43.6       0          +7.8       n/a      0     n/a         n/a
+release-1 (release-1.0.rst)         bf5ae75    sign-off     +43.6       0          +7.8       n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
