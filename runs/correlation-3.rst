@@ -36,10 +36,10 @@ estimate. Along the first path, stage by stage:
     _121881_/CON (FAx1)   108.98 104.87        65.54  63.13          0.465  0.296          3.225  3.050
     _121901_/Y (AOI21)    63.44  60.03         35.10  33.21          0.976  0.680          3.367  3.065
 
-The pin loads are equal in both views, and the driver's resistance in the pi model is lower in the estimate (0.35
-against 0.43 kOhm on the first net), which only raises its effective load further. The wire capacitance is the
+The pin loads are equal in both views, and the resistance of the load's pi model is lower in the estimate (0.35
+against 0.43 kOhm on the first net), which only raises the driver's effective load further. The wire capacitance is the
 difference: 20 to 110% more in the estimate on these nets. Over the 2,298 signal nets of the 200 worst paths the
-estimate reads 1,188 fF against 985 fF extracted (+21%), and 1,928 of them are under 0.5 fF, where it reads 31% heavy.
+estimate reads 1,188 fF against 985 fF extracted (+21%), and 1,928 of them are under 0.5 fF in the estimate, where it reads 31% heavy.
 Across the whole design the same class extracts 22% heavier than estimated (correlation-2.rst), so these nets are not
 typical of their size:
 
