@@ -66,4 +66,5 @@ CI
 --
 
 .ci/run on a clean clone of commit 4fe8a1b, with an empty HOME: 5 of 5 steps passed in 12.5 minutes (ci-signoff
-226 s, ci-model 33 s, ci-flow 147 s, check-floorplan 26 s, ci-early 320 s).
+226 s, ci-model 33 s, ci-flow 147 s, check-floorplan 26 s, ci-early 320 s), and again on commit 40d768d, which
+added the DRC record, in 14.6 minutes beside two DRC draws. The commits after it change only documents and records.
