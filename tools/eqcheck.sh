@@ -5,6 +5,9 @@ netlist=$2
 stages=$3
 work=$4
 shift 4
+top=${FLOW_TOP:-color_corrector}
+defines=()
+for define in ${RTL_DEFINES:-}; do defines+=(-D "$define"); done
 
 # eqcheck refuses paths through links and inputs in its own folder.
 mkdir -p "$work"
@@ -22,10 +25,10 @@ for lib in $libs; do lib_flags+=(--lib "$lib"); done
 
 # REFERENCE
 # scan_out is tied low in the RTL and comes from the chains in the layout, so it leaves both sides.
-gatesyn ref --top color_corrector "${lib_flags[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" "${defines[@]}" "${lib_flags[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 
-sed -e '/^module color_corrector/,/;/s/\bscan_out\b,\?//' \
+sed -e "/^module $top\b/,/;/"'{s/\bscan_out\b\s*,\s*//;s/,\s*\bscan_out\b//}' \
     -e 's/^\(\s*\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
     "$netlist" > "$work/in/net.v"
 if grep -q 'output \[15:0\] scan_out' "$work/in/net.v"; then
@@ -40,8 +43,8 @@ cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'color_corrector'
-verilog_design2_top: 'color_corrector'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${liberty%, }]
 mode: replace
 golden_x: free

@@ -25,7 +25,12 @@ set_design_rules -same_polarity
 set_clock_gating -off
 
 # DESIGN
-read_rtl -top $top {*}$rtl_files
+# A level's defines (CC_SEGMENTS=16 for the derivative) come from the make variable RTL_DEFINES.
+set rtl_defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) { lappend rtl_defines -define $define }
+}
+read_rtl -top $top {*}$rtl_defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 
 synthesize -effort medium -stages [file join $out_dir stages]

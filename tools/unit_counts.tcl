@@ -21,7 +21,12 @@ set_keep_hierarchy -ports {ring_node shadow_registers commit_ring commit_core lo
   curve_tables pixel_lane range_norm segment_curve lift_gain balance_matrix key_secondary lut_interp
   output_clip}
 
-read_rtl -top $top {*}$rtl_files
+# A level's defines (CC_SEGMENTS=16 for the derivative) come from the make variable RTL_DEFINES.
+set rtl_defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) { lappend rtl_defines -define $define }
+}
+read_rtl -top $top {*}$rtl_defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 synthesize -effort medium
 stat
