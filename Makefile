@@ -1,22 +1,46 @@
+# LEVELS
+# The base level, color_corrector, builds in build/. make LEVEL=color_corrector_seg16 builds the
+# 16-segment derivative from the same RTL, with CC_SEGMENTS defined as 16, its own flow settings,
+# constraints and margin table, in build/seg16.
+LEVEL := color_corrector
+ifeq ($(LEVEL),color_corrector)
 BUILD := build
+LEVEL_RTL :=
+LEVEL_DEFINES :=
+LEVEL_SUFFIX :=
+else ifeq ($(LEVEL),color_corrector_seg16)
+BUILD := build/seg16
+LEVEL_RTL := rtl/color_corrector_seg16.sv
+LEVEL_DEFINES := CC_SEGMENTS=16
+LEVEL_SUFFIX := _seg16
+else
+$(error LEVEL is color_corrector or color_corrector_seg16, not $(LEVEL))
+endif
+TOP := $(LEVEL)
+LEVEL_SETTINGS := $(if $(LEVEL_SUFFIX),flow/settings$(LEVEL_SUFFIX).tcl)
+
 TECH_DIR := $(BUILD)/tech
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 THREADS := 8
-TOP := color_corrector
 
-RTL_FILES := rtl/cc_pkg.sv $(filter-out rtl/cc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILES := $(wildcard constraints/*.sdc)
+RTL_FILES := rtl/cc_pkg.sv $(filter-out rtl/cc_pkg.sv $(wildcard rtl/*_seg16.sv),$(sort $(wildcard rtl/*.sv))) $(LEVEL_RTL)
+SDC_FILES := $(filter-out $(if $(LEVEL_SUFFIX),,constraints/%_seg16.sdc),$(wildcard constraints/*.sdc))
 TECH_FILES := $(TECH_DIR)/libs.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl
-FLOW_COMMON := flow/common.tcl flow/settings.tcl tech/stage_margins.tsv $(SDC_FILES) $(TECH_FILES)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) tech/stage_margins$(LEVEL_SUFFIX).tsv $(SDC_FILES) \
+  $(TECH_FILES)
 
 export BUILD_DIR := $(FLOW_DIR)
 export TECH_DIR
-export TECH_MARGINS := tech/stage_margins.tsv
-export FLOW_SDC := constraints/flow.sdc
+export TECH_MARGINS := tech/stage_margins$(LEVEL_SUFFIX).tsv
+export FLOW_SDC := constraints/flow$(LEVEL_SUFFIX).sdc
 export SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+export FLOW_TOP := $(TOP)
+export FLOW_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
+export RTL_DEFINES := $(LEVEL_DEFINES)
+export FLOW_LEVEL_SUFFIX := $(LEVEL_SUFFIX)
 
 include tools/tools.mk
 -include tools/sim.mk
@@ -125,9 +149,9 @@ views: final
 # Chip integration receives one folder. Each mode's constraints go into it as plain SDC, which a
 # second, clean session reads back. make handoff then checks the LEF and Liberty views.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_INPUTS := $(FLOW_DIR)/final.def $(FLOW_DIR)/views/color_corrector_ss.spef flow/handoff.tcl $(FLOW_COMMON)
-HANDOFF_VIEWS := color_corrector.lef color_corrector.v color_corrector_func.sdc color_corrector_shift.sdc \
-  $(foreach corner,ss tt ff,color_corrector_$(corner).lib color_corrector_$(corner).spef)
+HANDOFF_INPUTS := $(FLOW_DIR)/final.def $(FLOW_DIR)/views/$(TOP)_ss.spef flow/handoff.tcl $(FLOW_COMMON)
+HANDOFF_VIEWS := $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc \
+  $(foreach corner,ss tt ff,$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
 
 .PHONY: handoff handoff-folder
 
@@ -139,7 +163,7 @@ handoff-folder: views
 	@grep -h '^handoff sdc .*: read back' $(LOGS)/handoff_func.log $(LOGS)/handoff_shift.log
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/tech $(HANDOFF_DIR)/runs
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/color_corrector.gds
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(addprefix $(FLOW_DIR)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)
 	cp $(TECH_DIR)/*.tcl $(TECH_MARGINS) $(HANDOFF_DIR)/tech
 	cp runs/correlation-*.rst $(HANDOFF_DIR)/runs
@@ -312,7 +336,7 @@ check-route_equivalence: final
 .PHONY: check-view_lef check-view_liberty
 
 check-view_lef: handoff-folder
-	$(call own_check,view_lef,python3 scripts/check_view_lef.py $(HANDOFF_DIR)/color_corrector.lef $(FLOW_DIR)/final.def)
+	$(call own_check,view_lef,python3 scripts/check_view_lef.py $(HANDOFF_DIR)/$(TOP).lef $(FLOW_DIR)/final.def)
 
 check-view_liberty: handoff-folder
 	$(call own_check,view_liberty,CHECK_DB=$(FINAL_DB) CHECK_THREADS=$(THREADS) python3 scripts/check_view_liberty.py \
@@ -360,33 +384,46 @@ own-check-faults: final views
 	  > $(FAULTS_DIR)/inverted_output.v && $(EQUIV_RUN) $(TECH_DIR) $(FAULTS_DIR)/inverted_output.v $(SYNTH_DIR)/stages \
 	  $(FAULTS_DIR)/equivalence $(RTL_FILES) && echo "route_equivalence: PASS" || echo "route_equivalence: FAIL",FAIL)
 	$(call fault,view_lef,shifted_pin,awk -v 'pin=vid_out_tdata[3]' -f tests/cases/shifted_pin.awk \
-	  $(FLOW_DIR)/views/color_corrector.lef > $(FAULTS_DIR)/shifted_pin.lef \
+	  $(FLOW_DIR)/views/$(TOP).lef > $(FAULTS_DIR)/shifted_pin.lef \
 	  && python3 scripts/check_view_lef.py $(FAULTS_DIR)/shifted_pin.lef $(FLOW_DIR)/final.def,FAIL)
 	$(call fault,view_liberty,scaled_arc,awk -v 'pin=vid_out_tdata[21]' -f tests/cases/scaled_arc.awk \
-	  $(FLOW_DIR)/views/color_corrector_ss.lib > $(FAULTS_DIR)/scaled_arc.lib \
+	  $(FLOW_DIR)/views/$(TOP)_ss.lib > $(FAULTS_DIR)/scaled_arc.lib \
 	  && CHECK_DB=$(FINAL_DB) CHECK_THREADS=$(THREADS) python3 scripts/check_view_liberty.py '$(PNR_RUN)' \
 	  $(FLOW_DIR)/views $(FAULTS_DIR)/scaled_arc --lib ss=$(FAULTS_DIR)/scaled_arc.lib,FAIL)
 
 # CI
-# Every step runs, and the summary line counts the steps that passed and failed.
+# Both levels run side by side, each in its own build folder with half the cores. Every step
+# runs, and the summary line counts the steps that passed and failed.
 SIGNOFF := signoff
 SIGNOFF_JOBS := 6
-SIGNOFF_CONFIG := signoff/color_corrector.toml
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 TEST_PYTHON := /usr/bin/python3
-CI_STEPS := ci-signoff ci-model ci-flow check-floorplan ci-early
+CI_THREADS := 7
+CI_LEVELS := color_corrector color_corrector_seg16
+CI_STEPS := ci-signoff ci-flow check-floorplan ci-early $(if $(LEVEL_SUFFIX),,ci-model ci-release-rtl)
 
-.PHONY: ci ci-signoff ci-model ci-early
+# Release 1.0 is commit b4b0b7b. The base's netlist from today's RTL must equal its RTL.
+RELEASE_1_0 := b4b0b7b
+
+.PHONY: ci ci-level ci-signoff ci-model ci-early ci-release-rtl
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	  else failed=$$((failed + 1)); result=FAILED; fi; \
-	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
+	@mkdir -p build/ci
+	@for level in $(CI_LEVELS); do \
+	  $(MAKE) --no-print-directory ci-level LEVEL=$$level THREADS=$(CI_THREADS) > build/ci/$$level.log 2>&1 & \
+	done; wait
+	@for level in $(CI_LEVELS); do echo "== $$level"; cat build/ci/$$level.log; done
+	@failed=$$(cat build/ci/*.log | grep -c '^ci: .* FAILED in'); \
+	passed=$$(cat build/ci/*.log | grep -c '^ci: .* passed in'); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(CI_LEVELS)) * 4 + 2 )) ]
+
+ci-level:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; fi; \
+	  echo "ci: $(LEVEL) $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done
 
 # Lock, design, testbench and mutants, on the sources alone
 ci-signoff:
@@ -398,3 +435,14 @@ ci-model:
 # Constraints and taps on the placed layout, in both modes
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
+
+# The base's synthesized netlist against release 1.0's RTL, taken from the repository's history
+RELEASE_RTL_DIR := $(BUILD)/release_rtl
+
+ci-release-rtl: synth
+	@rm -rf $(RELEASE_RTL_DIR) && mkdir -p $(RELEASE_RTL_DIR)
+	@git cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null || git fetch -q --depth=1 origin $(RELEASE_1_0) || \
+	  { echo "release rtl: commit $(RELEASE_1_0) is not in this checkout"; exit 1; }
+	git archive $(RELEASE_1_0) rtl | tar -x -C $(RELEASE_RTL_DIR)
+	$(EQUIV_RUN) $(TECH_DIR) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/release_equivalence \
+	  $(RELEASE_RTL_DIR)/rtl/cc_pkg.sv $$(ls $(RELEASE_RTL_DIR)/rtl/*.sv | grep -v '/cc_pkg.sv$$')

@@ -76,8 +76,9 @@ set_false_path -hold -from [get_ports rst_n]
 
 # SCAN
 # Chains 0 to core_scan_chains - 1 hold clk flops and the rest ring_clk flops. The stitch stops
-# if this is not the split that makes the longest chain shortest.
-set core_scan_chains 12
+# if this is not the split that makes the longest chain shortest. The derivative's constraints
+# set their own split before this file.
+if {![info exists core_scan_chains]} { set core_scan_chains 12 }
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 if {$sdc_mode eq "func"} {

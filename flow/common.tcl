@@ -3,6 +3,17 @@ set tech_dir $::env(TECH_DIR)
 source [file join $tech_dir libs.tcl]
 source [file join $tech_dir cells.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+# A derivative level's settings change some of the base's (make LEVEL=...).
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+  source $::env(FLOW_LEVEL_SETTINGS)
+}
+set top_module [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "color_corrector"}]
+set level_suffix [expr {[info exists ::env(FLOW_LEVEL_SUFFIX)] ? $::env(FLOW_LEVEL_SUFFIX) : ""}]
+
+# A mode's constraints for this level: constraints/func.sdc or constraints/func_seg16.sdc
+proc mode_sdc {mode} {
+  return constraints/$mode$::level_suffix.sdc
+}
 
 set_thread_count 8
 
@@ -32,6 +43,21 @@ proc stage_margin {stage column} {
     if {[lindex $fields 0] eq $stage} { return [lindex $fields $index] }
   }
   error "no margin for stage $stage"
+}
+
+# The split of the scan chains between the domains, as the constraints set it: the level's flow
+# constraints first, then the shared file, whose value stands where the level sets none.
+proc constraint_scan_split {} {
+  set text ""
+  foreach file [list $::env(FLOW_SDC) [file join [file dirname $::env(FLOW_SDC)] color_corrector.sdc]] {
+    set handle [open $file]
+    append text [read $handle] "\n"
+    close $handle
+  }
+  if {![regexp {\mset core_scan_chains ([0-9]+)} $text -> chains]} {
+    error "the constraints do not set core_scan_chains"
+  }
+  return $chains
 }
 
 proc load_stage {name} {

@@ -10,7 +10,6 @@ write_verilog -include_pwr_gnd [file join $build_dir final_pg.v]
 # CONSTRAINTS FOR HAND-OFF
 # The functional mode as read with the tree built, written flat.
 set ::clock_tree_built 1
-set sdc_mode func
-source constraints/color_corrector.sdc
+source [mode_sdc func]
 file mkdir [file join $build_dir views]
-write_sdc -map_hpins [file join $build_dir views color_corrector.sdc]
+write_sdc -map_hpins [file join $build_dir views $top_module.sdc]

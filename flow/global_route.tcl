@@ -19,7 +19,11 @@ set setup_margin [stage_margin grt setup_ps]
 set hold_margin [stage_margin grt hold_ps]
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+if {$grt_setup_failing_only} {
+  repair_timing -setup -few_cells -setup_margin $setup_margin -max_utilization $repair_max_utilization
+} else {
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 global_route -end_incremental

@@ -4,11 +4,11 @@ set_thread_count $threads
 
 set mode $::env(HANDOFF_MODE)
 set views_dir [file join $build_dir views]
-set sdc_file [file join $views_dir color_corrector_$mode.sdc]
-set slack_file [file join $views_dir color_corrector_$mode.slacks]
+set sdc_file [file join $views_dir ${top_module}_$mode.sdc]
+set slack_file [file join $views_dir ${top_module}_$mode.slacks]
 
 load_stage final
-read_spef [file join $views_dir color_corrector_ss.spef]
+read_spef [file join $views_dir ${top_module}_ss.spef]
 
 # Worst setup and hold slack of each port and of each clock, as lines of text
 proc slack_lines {} {
@@ -43,7 +43,7 @@ proc slack_lines {} {
 # those registers named, so it reads without them.
 if {$::env(HANDOFF_STEP) eq "write"} {
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc [mode_sdc $mode]
   write_sdc -map_hpins $sdc_file
   set handle [open $slack_file w]
   puts $handle [join [slack_lines] "\n"]

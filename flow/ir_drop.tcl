@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage final
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 source [file join $tech_dir rc.tcl]
 extract_parasitics -ext_model_file $tech_rcx_rules
 set spef [file join $build_dir ir_tt.spef]

@@ -77,11 +77,7 @@ puts "scan: [dict size $first_stages] synchronizer first stages kept off the cha
 # The chains of each domain are as even as they can be, and the split between the two domains
 # makes the longest chain as short as it can be. The constraints give each scan port the clock
 # of its chain, so they name the split, and the first chains are the clk chains.
-set handle [open [file join [file dirname $::env(FLOW_SDC)] color_corrector.sdc]]
-if {![regexp {\nset core_scan_chains ([0-9]+)} [read $handle] -> core_chains]} {
-  error "the constraints do not set core_scan_chains"
-}
-close $handle
+set core_chains [constraint_scan_split]
 set domains [lsort [dict keys $flops]]
 if {$domains ne {clk ring_clk}} { error "expected flops of clk and ring_clk, found $domains" }
 set core_count [llength [dict get $flops clk]]

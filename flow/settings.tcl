@@ -45,6 +45,9 @@ set repair_slew_margin 20                     ;# percent of each limit
 set repair_cap_margin 20
 set repair_max_utilization 60                 ;# percent of the core
 set slvt_limit 0.28                           ;# SLVT instances over all instances
+# At 0, the global-route stage's setup repair sizes every cell for slack and area, and gives
+# slack back on paths that met; at 1 it changes only the cells of failing paths.
+set grt_setup_failing_only 0
 
 # SCAN
 set scan_chains 16
@@ -56,6 +59,7 @@ set strap_spacing 0.072
 set mesh_width 1.6                            ;# M8 and M9
 set mesh_spacing 1.2
 set mesh_row_pitch 5.6                        ;# M8
+set mesh_sets_per_pair 4                      ;# M9 VDD and VSS sets over each macro pair period
 set mesh_row_offset 2.0
 set macro_strap_width 0.12
 set macro_strap_pitch 4.0

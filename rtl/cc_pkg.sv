@@ -4,7 +4,12 @@ package cc_pkg;
   // SIZES
   localparam int CODE_W = 12;                    // video component code
   localparam int PIX_W = 16;                     // signed pixel value, 1.0 = 16384
-  localparam int SEGMENTS = 8;                   // segments per curve
+  // Segments per curve: 8 in color_corrector, 16 in the derivative color_corrector_seg16, whose
+  // design file and synthesis setting define CC_SEGMENTS as 16.
+`ifndef CC_SEGMENTS
+`define CC_SEGMENTS 8
+`endif
+  localparam int SEGMENTS = `CC_SEGMENTS;
   localparam int SEG_IDX_W = $clog2(SEGMENTS);
   localparam int CURVES = 6;                     // linearizer R, G, B, gamma R, G, B
   localparam int NODE_W = 13;                    // lattice node component, 1.0 = 4096
@@ -119,6 +124,7 @@ package cc_pkg;
   localparam logic [15:0] ADDR_LATTICE_READ_DATA = 16'h0080; // 4 words
   localparam logic [15:0] ADDR_CURVES = 16'h1000;        // + curve * 0x80 + segment * 4 + field
 
-  localparam logic [31:0] ID_VALUE = 32'h4343_0001;
+  // ID: [31:16] 0x4343, [15:8] the variant (0x00 at 8 segments, 0x10 at 16), [7:0] the revision
+  localparam logic [31:0] ID_VALUE = (SEGMENTS == 16) ? 32'h4343_1001 : 32'h4343_0001;
 
 endpackage

@@ -253,9 +253,7 @@ set scan_flops {}
 foreach inst $cells {
   if {[string match SDF* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
 }
-set handle [open [file join [file dirname $::env(FLOW_SDC)] color_corrector.sdc]]
-regexp {\nset core_scan_chains ([0-9]+)} [read $handle] -> core_chains
-close $handle
+set core_chains [constraint_scan_split]
 set lengths [dict create clk {} ring_clk {}]
 set chain_faults {}
 for {set index 0} {$index < $scan_chains} {incr index} {

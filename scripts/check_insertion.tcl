@@ -39,7 +39,7 @@ if {$tree_cells == 0} {
 
 # TIMING
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 source [file join $tech_dir rc.tcl]
 set routed 0
 foreach net [$block getNets] {

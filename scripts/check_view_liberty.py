@@ -4,6 +4,9 @@ import re
 import shlex
 import subprocess
 import sys
+
+# The level's cell name, as the flow's make variable TOP gives it
+TOP = os.environ.get("FLOW_TOP", "color_corrector")
 from pathlib import Path
 
 CORNERS = ("ss", "tt", "ff")
@@ -39,8 +42,8 @@ def read_slacks(path):
 
 def run_session(run, side, corner, views, out_dir, library):
     environment = dict(os.environ, CHECK_SIDE=side, CHECK_CORNER=corner, CHECK_OUT=str(out_dir),
-                       CHECK_SPEF=str(views / f"color_corrector_{corner}.spef"),
-                       CHECK_LEF=str(views / "color_corrector.lef"), CHECK_LIB=str(library))
+                       CHECK_SPEF=str(views / f"{TOP}_{corner}.spef"),
+                       CHECK_LEF=str(views / f"{TOP}.lef"), CHECK_LIB=str(library))
     log = out_dir / f"{side}_{corner}.log"
     with log.open("w") as handle:
         status = subprocess.run(shlex.split(run) + ["scripts/check_view_liberty.tcl"], env=environment,
@@ -60,7 +63,7 @@ def main():
                         help="Liberty view to check in place of the folder's own")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
-    libraries = {corner: args.views / f"color_corrector_{corner}.lib" for corner in CORNERS}
+    libraries = {corner: args.views / f"{TOP}_{corner}.lib" for corner in CORNERS}
     for item in args.lib:
         corner, _, path = item.partition("=")
         libraries[corner] = Path(path)

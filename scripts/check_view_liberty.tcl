@@ -14,8 +14,8 @@ if {$side eq "flat"} {
 } else {
   read_lef $::env(CHECK_LEF)
   read_liberty $::env(CHECK_LIB)
-  set cell [lindex [get_lib_cells */color_corrector] 0]
-  if {$cell eq ""} { error "no cell color_corrector in $::env(CHECK_LIB)" }
+  set cell [lindex [get_lib_cells */$top_module] 0]
+  if {$cell eq ""} { error "no cell $top_module in $::env(CHECK_LIB)" }
   set widths [dict create]
   set directions [dict create]
   foreach pin [get_lib_pins -of_objects $cell] {
@@ -38,13 +38,13 @@ if {$side eq "flat"} {
   }
   set top [file join $out_dir model_$flow_corners.v]
   set handle [open $top w]
-  puts $handle "module color_corrector_model ([join [dict keys $widths] {, }]);"
+  puts $handle "module ${top_module}_model ([join [dict keys $widths] {, }]);"
   puts $handle [join $declarations "\n"]
-  puts $handle "  color_corrector u_block ([join $connections {, }]);"
+  puts $handle "  $top_module u_block ([join $connections {, }]);"
   puts $handle "endmodule"
   close $handle
   read_verilog $top
-  link_design color_corrector_model
+  link_design ${top_module}_model
 }
 
 # CONSTRAINTS
@@ -62,7 +62,7 @@ foreach command {set_input_delay set_output_delay} {
     ::mode_%s {*}$args
   } $command]
 }
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 
 # PORT SLACKS
 set handle [open [file join $out_dir ${side}_$flow_corners.tsv] w]

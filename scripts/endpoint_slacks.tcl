@@ -10,7 +10,7 @@ if {[info exists ::env(CHECK_THREADS)]} { set_thread_count $::env(CHECK_THREADS)
 # DESIGN
 if {$stage eq "synth"} {
   read_verilog $::env(SYNTH_NETLIST)
-  link_design color_corrector
+  link_design $top_module
 } elseif {$stage in {signoff estimate}} {
   read_db $::env(CHECK_DB)
 } else {
@@ -22,7 +22,7 @@ if {$stage eq "synth"} {
 # pre-route estimate of the routed design read the functional mode.
 if {$stage in {cts grt route signoff estimate}} { set ::clock_tree_built 1 }
 if {$stage in {signoff estimate}} {
-  read_sdc constraints/func.sdc
+  read_sdc [mode_sdc func]
   source [file join $tech_dir rc.tcl]
 } else {
   timing_setup

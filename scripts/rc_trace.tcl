@@ -9,7 +9,7 @@ set_thread_count 4
 
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 source [file join $tech_dir rc.tcl]
 if {[info exists ::env(TRACE_NET_DERATE)] && !$::env(TRACE_NET_DERATE)} {
   set_timing_derate -net_delay -early 1.0

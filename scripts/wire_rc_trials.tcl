@@ -6,7 +6,7 @@ if {[info exists ::env(CHECK_THREADS)]} { set_thread_count $::env(CHECK_THREADS)
 
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 source [file join $tech_dir rc.tcl]
 
 # REFERENCE
