@@ -82,7 +82,8 @@ units: tech
 
 # LAYOUT
 floorplan: synth
-	$(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_RUN) flow/floorplan.tcl)
+	$(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(wildcard flow/pins_$(TOP).tsv) $(FLOW_COMMON),\
+	  $(PNR_RUN) flow/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,pdn,$(FLOW_DIR)/floorplan.def flow/pdn.tcl $(FLOW_COMMON),$(PNR_RUN) flow/pdn.tcl)

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_verilog $::env(SYNTH_NETLIST)
-link_design color_corrector
+link_design $top_module
 timing_setup
 
 # CORE SIZE
@@ -105,18 +105,97 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell
 
 # PINS
-# Video in on the west edge and video out on the east, each centred on the band. The ring,
-# scan, resets and ring_clk lie on the south edge west of the lattice, clk at the foot of the
-# first channel of the south row.
-set mid_height [expr {($core_bottom + $core_top) / 2}]
-set_io_pin_constraint -pin_names [get_ports vid_in_*] -region [format "left:%.2f-%.2f" [expr {$mid_height - 12}] [expr {$mid_height + 12}]]
-set_io_pin_constraint -pin_names [get_ports vid_out_*] -region [format "right:%.2f-%.2f" [expr {$mid_height - 12}] [expr {$mid_height + 12}]]
-set south_ports [get_ports {ring_* scan_* rst_n}]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$core_left + 5}] [expr {$lattice_left - 5}]]
+# A level with a pin plan (flow/pins_<top module>.tsv) gets every signal pin from it as a fixed
+# pin, so the pin map stays the same when the netlist changes. Offsets run along the edge from the
+# core's south-west corner, and each pin abuts the die edge. The plan gives clk no offset, because
+# its place follows the macros: it goes on the track nearest the centre of the first channel of
+# the south row.
 set clock_x [dict get $channel_centres 0]
-puts [format "floorplan: clk at x = %.2f um, planned near %.1f um" $clock_x $clock_pin_x]
-set_io_pin_constraint -pin_names [get_ports clk] -region [format "bottom:%.2f-%.2f" [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+set pin_plan [file join [file dirname [info script]] pins_$top_module.tsv]
+if {$apply_pin_plan && ![file exists $pin_plan]} { error "no pin plan $pin_plan for $top_module" }
+if {$apply_pin_plan} {
+  set handle [open $pin_plan]
+  set plan_rows {}
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {[string match "#*" $line] || [string match "port\t*" $line]} continue
+    lappend plan_rows [split $line "\t"]
+  }
+  close $handle
+
+  # Plan against netlist
+  set planned [dict create]
+  foreach row $plan_rows {
+    set port [lindex $row 0]
+    if {[llength $row] != 7} { error "pin plan $pin_plan: row of $port has [llength $row] fields, not 7" }
+    if {[$block findBTerm $port] eq "NULL"} { error "pin plan $pin_plan: $port is no port of $top_module" }
+    if {[dict exists $planned $port]} { error "pin plan $pin_plan: $port is planned twice" }
+    dict set planned $port $row
+  }
+  set unplanned {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $planned [$bterm getName]]} { lappend unplanned [$bterm getName] }
+  }
+  if {[llength $unplanned]} {
+    error "pin plan $pin_plan: ports of $top_module without a row ([llength $unplanned]): [lrange $unplanned 0 9]"
+  }
+
+  # Place from plan
+  set die [$block getDieArea]
+  set die_left [expr {double([$die xMin]) / $dbu}]
+  set die_bottom [expr {double([$die yMin]) / $dbu}]
+  set die_right [expr {double([$die xMax]) / $dbu}]
+  set die_top [expr {double([$die yMax]) / $dbu}]
+  foreach row $plan_rows {
+    lassign $row port interface edge layer offset width height
+    if {$offset eq "channel"} {
+      if {$edge ne "south"} { error "pin plan $pin_plan: $port is at the channel's foot but on edge $edge" }
+      set tracks [$block findTrackGrid [[$db getTech] findLayer $layer]]
+      set nearest {}
+      foreach track [$tracks getGridX] {
+        set distance [expr {abs(double($track) / $dbu - $clock_x)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $track $distance] }
+      }
+      set offset [expr {double([lindex $nearest 0]) / $dbu - $core_left}]
+      puts [format "floorplan: %s at x = %.3f um, on the %s track nearest the first channel's centre at %.3f um" \
+        $port [expr {$core_left + $offset}] $layer $clock_x]
+    }
+    switch $edge {
+      west {
+        set x [expr {$die_left + $width / 2}]
+        set y [expr {$core_bottom + $offset}]
+      }
+      east {
+        set x [expr {$die_right - $width / 2}]
+        set y [expr {$core_bottom + $offset}]
+      }
+      south {
+        set x [expr {$core_left + $offset}]
+        set y [expr {$die_bottom + $height / 2}]
+      }
+      north {
+        set x [expr {$core_left + $offset}]
+        set y [expr {$die_top - $height / 2}]
+      }
+      default { error "pin plan $pin_plan: $port is on edge $edge, not west, east, south or north" }
+    }
+    place_pin -pin_name $port -layer $layer -location [list [format %.3f $x] [format %.3f $y]] \
+      -pin_size [list $width $height]
+  }
+  puts "floorplan: [llength $plan_rows] pins placed from $pin_plan"
+} else {
+  # Video in on the west edge and video out on the east, each centred on the band. The ring,
+  # scan, resets and ring_clk lie on the south edge west of the lattice, clk at the foot of the
+  # first channel of the south row.
+  set mid_height [expr {($core_bottom + $core_top) / 2}]
+  set_io_pin_constraint -pin_names [get_ports vid_in_*] -region [format "left:%.2f-%.2f" [expr {$mid_height - 12}] [expr {$mid_height + 12}]]
+  set_io_pin_constraint -pin_names [get_ports vid_out_*] -region [format "right:%.2f-%.2f" [expr {$mid_height - 12}] [expr {$mid_height + 12}]]
+  set south_ports [get_ports {ring_* scan_* rst_n}]
+  set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$core_left + 5}] [expr {$lattice_left - 5}]]
+  puts [format "floorplan: clk at x = %.2f um, planned near %.1f um" $clock_x $clock_pin_x]
+  set_io_pin_constraint -pin_names [get_ports clk] -region [format "bottom:%.2f-%.2f" [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]]
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage floorplan
 report_design_area

@@ -3,15 +3,17 @@
 # base is set here.
 
 # FLOORPLAN
-# First estimate, before the derivative's first routed layout fixes its outline.
-set core_sites 6526
-set core_rows 870
+# The outline is fixed from the area that the first routed layout, run seg16-1, measured:
+# standard cells 22,321 um2, taps 303 um2 and macros 22,472 um2, 45,096 um2 in all. At 53% that
+# is a core of 85,087 um2, 357.25 x 238.17 um as 3:2, on the kit's grid 6,616 sites by 882 rows,
+# 357.264 x 238.140 um (doc/plan.rst, section Derivative: 16 segments).
+set core_sites 6616
+set core_rows 882
+
+# PINS
+# Every signal pin from flow/pins_color_corrector_seg16.tsv, clk at the first channel's foot
+set apply_pin_plan 1
 
 # POWER GRID
 # Twice the M9 sets of the base (doc/plan.rst, section Derivative: power grid).
 set mesh_sets_per_pair 8
-
-# REPAIR
-# The global-route stage changes only the cells of failing paths, so it gives back no slack
-# for area, and the placement and clock tree margins are smaller (tech/stage_margins_seg16.tsv).
-set grt_setup_failing_only 1
