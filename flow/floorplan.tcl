@@ -105,11 +105,10 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell
 
 # PINS
-# A level with a pin plan (flow/pins_<top module>.tsv) gets every signal pin from it as a fixed
-# pin, so the pin map stays the same when the netlist changes. Offsets run along the edge from the
-# core's south-west corner, and each pin abuts the die edge. The plan gives clk no offset, because
-# its place follows the macros: it goes on the track nearest the centre of the first channel of
-# the south row.
+# A level with a pin plan (flow/pins_<top module>.tsv) gets every signal pin from it, so the pin
+# map stays the same when the netlist changes. Offsets run along the edge from the core's
+# south-west corner, and each pin abuts the die edge. The plan gives clk no offset, because its
+# place follows the macros: the first channel of the south row.
 set clock_x [dict get $channel_centres 0]
 set pin_plan [file join [file dirname [info script]] pins_$top_module.tsv]
 if {$apply_pin_plan && ![file exists $pin_plan]} { error "no pin plan $pin_plan for $top_module" }
@@ -149,15 +148,17 @@ if {$apply_pin_plan} {
   foreach row $plan_rows {
     lassign $row port interface edge layer offset width height
     if {$offset eq "channel"} {
+      # The first pin slot of the 1 um window centred on the channel. Pin slots are every second
+      # track from the layer's first, as the pin placer spaces pins.
       if {$edge ne "south"} { error "pin plan $pin_plan: $port is at the channel's foot but on edge $edge" }
       set tracks [$block findTrackGrid [[$db getTech] findLayer $layer]]
-      set nearest {}
-      foreach track [$tracks getGridX] {
-        set distance [expr {abs(double($track) / $dbu - $clock_x)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $track $distance] }
+      set slot ""
+      foreach {even odd} [$tracks getGridX] {
+        if {$odd ne "" && double($odd) / $dbu >= $clock_x - 0.5} { set slot $odd; break }
       }
-      set offset [expr {double([lindex $nearest 0]) / $dbu - $core_left}]
-      puts [format "floorplan: %s at x = %.3f um, on the %s track nearest the first channel's centre at %.3f um" \
+      if {$slot eq "" || double($slot) / $dbu > $clock_x + 0.5} { error "no $layer pin slot within 0.5 um of $clock_x um" }
+      set offset [expr {double($slot) / $dbu - $core_left}]
+      puts [format "floorplan: %s at x = %.3f um, the first %s pin slot of the 1 um window on the first channel's centre at %.3f um" \
         $port [expr {$core_left + $offset}] $layer $clock_x]
     }
     switch $edge {
@@ -180,7 +181,7 @@ if {$apply_pin_plan} {
       default { error "pin plan $pin_plan: $port is on edge $edge, not west, east, south or north" }
     }
     place_pin -pin_name $port -layer $layer -location [list [format %.3f $x] [format %.3f $y]] \
-      -pin_size [list $width $height]
+      -pin_size [list $width $height] -placed_status
   }
   puts "floorplan: [llength $plan_rows] pins placed from $pin_plan"
 } else {

@@ -16,10 +16,8 @@ set tap_distance 25
 set pin_hor_layer M4
 set pin_ver_layer M5
 set clock_pin_x 145.0
-# Release 1.0 keeps its own pin step, the placer's regions below, because flow/pins_color_corrector.tsv
-# (route-8's pins) puts clk 0.432 um east of where the placer put it, and the layout then differs
-# from route-8 from global placement on (runs/pin-plan.rst).
-set apply_pin_plan 0
+# Every signal pin from the level's pin plan, flow/pins_<top module>.tsv
+set apply_pin_plan 1
 
 # CLOCK TREE
 # The macros need about 50 ps of hold on their inputs, so their clock pins hang on the tree

@@ -5,24 +5,18 @@ Each level's signal pins come from a committed plan (flow/README.rst, section Pi
 flow/pins_color_corrector.tsv, was written from route-8's DEF. Applied to the base, it must give route-8's layout
 again, or the base keeps release 1.0's pin step.
 
-What was run
-------------
+First attempt
+-------------
 
 - Floorplan alone on route-8's netlist, in a scratch folder: with release 1.0's pin step the floorplan DEF and
   database are byte-identical to route-8's (the flow's level settings change nothing for the base). With the plan,
-  255 lines differ: every signal pin is FIXED in place of PLACED, and ``clk`` stands at x = 179.052 um in place of
-  178.620 um.
-- Global placement from route-8's own scan-swapped database gives a byte-identical DEF, so placement repeats.
-- Plan with ``clk`` forced to 178.620 um and its pins left FIXED: the DEFs through global placement differ from
-  route-8's only in the 255 status words, so the status word alone does not move the placement.
-- ``make BUILD=/var/cache/barwon-icc/pins_base THREADS=8 final`` with the plan applied, from an empty build folder,
-  9 minutes 37 seconds.
-
-Result
-------
-
-The synthesized netlist and the technology files are byte-identical to route-8's. From the floorplan on, the rebuild
-differs in ``clk`` and the status words, and from global placement on in the whole placement:
+  255 lines differed: every signal pin was FIXED in place of PLACED, and ``clk`` stood at x = 179.052 um, the M5 track
+  nearest the first channel's centre (179.036 um), in place of 178.620 um.
+- Global placement from route-8's own scan-swapped database gives a byte-identical DEF, so placement repeats. With
+  ``clk`` forced to 178.620 um and the pins left FIXED, the DEFs through global placement differed from route-8's only
+  in the 255 status words, so the status word alone does not move the placement.
+- ``make BUILD=/var/cache/barwon-icc/pins_base THREADS=8 final`` with that plan, from an empty build folder (9 minutes
+  37 seconds): the 0.432 um move of ``clk`` changes the placement from global placement on.
 
 ================================= ============= =============
 Figure                            Rebuild       route-8
@@ -33,20 +27,23 @@ instances                         132,588       132,333
 SLVT share without taps           18.3%         19.5%
 ================================= ============= =============
 
-Of 115,035 logic cells in both, 114,946 moved and 17,802 have another master; the 16 macros and 9,937 taps and
-end caps stand where they stood, and the rows, tracks and supply nets are identical.
+Of 115,035 logic cells in both, 114,946 moved and 17,802 had another master.
 
-Cause
------
+Cause and fix
+-------------
 
-``place_pins`` put ``clk`` within its 1 um window around the first channel's centre (179.036 um) at 178.620 um, the
-second M5 track of the window, which no rule of the plan reproduces; the plan puts it on the track nearest the
-centre, 179.052 um. The 0.432 um move changes the clock net's first wire and, through the timing-driven global
-placement, every cell after it.
+Release 1.0's pin step gave ``clk`` a 1 um window centred on the first channel, and the pin placer took the first of
+its pin slots there. Every pin of route-8 lies on an odd M5 or M4 track (104 of 104 on the south edge, 150 of 150 on
+the others): the placer's slots are every second track from the layer's first. 178.620 um is the first odd track at or
+east of 178.536 um. The floorplan now puts ``clk`` on the first pin slot of that window, found from the placed macros
+and the track grid, and marks the planned pins PLACED.
 
-Decision
---------
+Result
+------
 
-The base keeps release 1.0's pin step (``apply_pin_plan`` 0 in flow/settings.tcl), so its layout stays route-8, the
-layout of sign-off run signoff-5. Its plan stays committed as the map of those pins. The derivative applies its plan
-(``apply_pin_plan`` 1), written from its first layout, seg16-1.
+``make BUILD=/var/cache/barwon-icc/base_plan THREADS=8 final`` with the plan applied, from an empty build folder on
+the flow of this commit: the DEF of every stage, floorplan, pdn, scan_swap, global_place, scan_stitch, place, cts,
+grt, route, eco and final, is byte-identical to route-8's, the GDS equal in every cell and shape (KLayout's
+layout comparison; the files differ only in their dates), and the ECO reports the same figures (setup +30.0 ps, hold
++8.0 ps at FF, 132,333 instances). The base takes its pins from its plan and its layout is still route-8, the layout
+of sign-off run signoff-5.
