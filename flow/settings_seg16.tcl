@@ -10,10 +10,6 @@
 set core_sites 6616
 set core_rows 882
 
-# PINS
-# Every signal pin from flow/pins_color_corrector_seg16.tsv, clk at the first channel's foot
-set apply_pin_plan 1
-
 # POWER GRID
 # Twice the M9 sets of the base (doc/plan.rst, section Derivative: power grid).
 set mesh_sets_per_pair 8
