@@ -14,13 +14,16 @@ set block [ord::get_db_block]
 set label "$mode [string toupper $corner]"
 
 # TIMING
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# The constraints are read after the wires, because the helper picks the reference register as
+# they are read. Read before them, it picked on timing without wires, up to 7.8 ps off the mean
+# on route-8.
 source [file join $tech_dir rc.tcl]
 extract_parasitics -ext_model_file $tech_rcx_rules
 set spef [file join $out_dir integration_${mode}_$corner.spef]
 write_spef $spef
 read_spef $spef
+set ::clock_tree_built 1
+read_sdc [mode_sdc $mode]
 
 proc ps {value} {
   if {![string is double -strict $value]} { error "no figure: $value" }
@@ -81,6 +84,10 @@ foreach clock {clk ring_clk} {
 
 # PORT PATHS
 # Worst setup and hold slack of the paths from each input group and to each output group.
+# Reconvergence pessimism removal is off for them. The reference register stands for a register
+# of the neighbour, whose clock in flat chip timing passes through none of the block's tree, so
+# the buffers that it shares here with the launching register must earn no credit.
+sta::set_crpr_enabled 0
 set port_groups {
   {video_in  from {vid_in_tvalid vid_in_tuser vid_in_tlast vid_in_tdata[*]}}
   {video_out to   {vid_out_tvalid vid_out_tuser vid_out_tlast vid_out_tdata[*]}}
@@ -109,6 +116,7 @@ foreach group $port_groups {
   }
   puts "ports $label $name: [join $text {, }]"
 }
+sta::set_crpr_enabled 1
 
 # HOLD BY ENDPOINT KIND
 # Functional D inputs, the scan inputs SI and enables SE, and the macro inputs.
