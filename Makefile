@@ -41,6 +41,7 @@ export FLOW_TOP := $(TOP)
 export FLOW_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
 export RTL_DEFINES := $(LEVEL_DEFINES)
 export FLOW_LEVEL_SUFFIX := $(LEVEL_SUFFIX)
+export DESIGN_FILE := $(if $(LEVEL_SUFFIX),designs/$(LEVEL).json,design.json)
 
 include tools/tools.mk
 -include tools/sim.mk
@@ -179,11 +180,13 @@ handoff-folder: views
 handoff: handoff-folder
 	@$(MAKE) --no-print-directory -k -o final -o handoff-folder check-view_lef check-view_liberty
 
-doc/layout.png: $(FLOW_DIR)/final.def $(TECH_DIR)/libs.tcl flow/picture.py
+LAYOUT_PNG := doc/layout$(LEVEL_SUFFIX).png
+
+$(LAYOUT_PNG): $(FLOW_DIR)/final.def $(TECH_DIR)/libs.tcl flow/picture.py
 	$(KLAYOUT) -zz -r flow/picture.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def -rd png_file=$@
 
 picture: final
-	$(MAKE) doc/layout.png
+	$(MAKE) $(LAYOUT_PNG)
 	$(KLAYOUT) -zz -r flow/picture.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def \
 	  -rd clock_png=$(FLOW_DIR)/clock_tree.png
 

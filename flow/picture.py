@@ -88,7 +88,9 @@ with open(def_file) as handle:
         elif section == "COMPONENTS":
             match = component_line.match(line)
             if match:
-                components.append((match.group(1), match.group(2), int(match.group(3)), int(match.group(4)),
+                # The derivative wraps the core as u_core; its cells are named as the base's below it.
+                name = re.sub(r"^u_core\.", "", match.group(1))
+                components.append((name, match.group(2), int(match.group(3)), int(match.group(4)),
                                    match.group(5)))
             else:
                 fail(f"unplaced or unread component: {line.strip()}")

@@ -18,7 +18,10 @@ mkdir -p "$work" || fail "cannot make $work"
 platform=$(echo 'source $env(TECH_DIR)/libs.tcl; puts $tech_platform' | tclsh) || fail "no platform in TECH_DIR"
 macro=$(echo 'source $env(TECH_DIR)/libs.tcl; puts $tech_macro_master' | tclsh) || fail "no macro in TECH_DIR"
 python3 scripts/cell_models.py "$platform" "$work/cells.v" > "$work/models.log" 2>&1 || fail "$(tail -1 "$work/models.log")"
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || fail "no RTL list in design.json"
+design_file=${DESIGN_FILE:-design.json}
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file") || fail "no RTL list in $design_file"
+defines=(-D "CC_TOP=${FLOW_TOP:-color_corrector}")
+for define in ${RTL_DEFINES:-}; do defines+=(-D "$define"); done
 printf '%s\n' "$work/cells.v" "$platform/verilog/$macro.v" $rtl tb/reset_x_tb.sv > "$work/rtl.f"
 printf '%s\n' "$work/cells.v" "$platform/verilog/$macro.v" "$netlist" tb/reset_x_tb.sv > "$work/netlist.f"
 
@@ -28,7 +31,7 @@ failures=()
 for design in rtl netlist; do
   for start in $starts; do
     log="$work/$design.$start.log"
-    "$@" -f "$work/$design.f" --top reset_x_tb +start=$start > "$log" 2>&1
+    "$@" "${defines[@]}" -f "$work/$design.f" --top reset_x_tb +start=$start > "$log" 2>&1
     status=$?
     result=$(grep -E '^RESET X (PASS|FAIL)' "$log" | tail -1)
     if [[ "$result" == "RESET X PASS"* && $status -eq 0 ]]; then

@@ -51,7 +51,8 @@ awk -v macro="$macro" '
 printf '%s\n' "$work/cells.v" "$platform/verilog/$macro.v" "$netlist" "$work/macros.sv" tb/scan_flush_tb.sv > "$work/files.f"
 
 # SIMULATION
-"$@" -f "$work/files.f" --top scan_flush_tb $plusargs +flush_bits=256 > "$work/scan_flush.log" 2>&1
+"$@" -D "CC_TOP=${FLOW_TOP:-color_corrector}" -f "$work/files.f" --top scan_flush_tb $plusargs +flush_bits=256 \
+  > "$work/scan_flush.log" 2>&1
 status=$?
 result=$(grep -E '^SCAN FLUSH (PASS|FAIL)' "$work/scan_flush.log" | tail -1)
 case "$result" in

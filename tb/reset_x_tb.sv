@@ -1,3 +1,7 @@
+// The level under test: color_corrector unless the script defines CC_TOP as the derivative's name.
+`ifndef CC_TOP
+`define CC_TOP color_corrector
+`endif
 `timescale 1ns/1ps
 
 // Four-state reset test: no control output is unknown once a reset has acted, from an unknown start.
@@ -28,7 +32,7 @@ module reset_x_tb;
   logic [31:0] ring_out_data;
   logic [15:0] scan_out;
 
-  color_corrector dut (
+  `CC_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .vid_in_tvalid(vid_in_tvalid),

@@ -1,3 +1,7 @@
+// The level under test: color_corrector unless the script defines CC_TOP as the derivative's name.
+`ifndef CC_TOP
+`define CC_TOP color_corrector
+`endif
 `timescale 1ns/1ps
 
 // Scan shift test of the laid-out netlist: a pseudo-random pattern is flushed through all 16 chains,
@@ -19,7 +23,7 @@ module scan_flush_tb;
   logic        ring_out_sop;
   logic [31:0] ring_out_data;
 
-  color_corrector dut (
+  `CC_TOP dut (
     .clk(clk),
     .rst_n(1'b1),
     .vid_in_tvalid(1'b0),
