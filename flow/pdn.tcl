@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STRAP PLACES
 # The M9 pitch is the period of the macro pairs over mesh_sets_per_pair (a multiple of 4), with a
 # VDD and VSS set centred on each channel, so that the rails in every channel are crossed by
-# straps of both nets. The M5 pitch is a twentieth of the period.
+# straps of both nets. The M5 pitch is the period over strap_sets_per_pair.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
@@ -26,7 +26,7 @@ set facing [lsort -real -index 0 $facing]
 if {[llength $facing] < 2} { error "the south row has [llength $facing] MY macros" }
 set pair_period [expr {[lindex $facing 1 0] - [lindex $facing 0 0]}]
 set channel_centre [expr {[lindex $facing 0 1] + $macro_channel / 2}]
-set strap_pitch [expr {$pair_period / 4 / 5}]
+set strap_pitch [expr {$pair_period / 4 / ($strap_sets_per_pair / 4.0)}]
 set mesh_pitch [expr {$pair_period / $mesh_sets_per_pair}]
 set mesh_span [expr {2 * $mesh_width + $mesh_spacing}]
 set mesh_offset [expr {fmod($channel_centre - $mesh_span / 2 - $core_left, $mesh_pitch)}]

@@ -11,5 +11,8 @@ set core_sites 6616
 set core_rows 882
 
 # POWER GRID
-# Twice the M9 sets of the base (doc/plan.rst, section Derivative: power grid).
+# Twice the base's M5 straps and M9 sets. The flow's own drop at the default activity lies in
+# the M5 straps and their stacks to M8, not in the mesh (doc/plan.rst, section Derivative:
+# power grid, and runs/seg16-3.rst).
+set strap_sets_per_pair 40
 set mesh_sets_per_pair 8
