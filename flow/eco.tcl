@@ -72,6 +72,27 @@ if {$before < $hold_margin} {
   puts "eco: $changed cells added or changed, $rerouted nets routed again"
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report
+
+  # ROUTER VIOLATIONS
+  # The nets that a violation names lose their wires and are routed again, up to three rounds.
+  for {set round 1} {$round <= 3} {incr round} {
+    set handle [open $drc_report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    if {![llength $names]} break
+    global_route -start_incremental
+    set cleared 0
+    foreach name $names {
+      set name [string range $name 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL"} { error "eco: no net $name of the router's report" }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
+    }
+    global_route -end_incremental
+    puts "eco: round $round, [llength $names] nets of router violations routed again"
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report
+  }
   filler_placement $fill_cells
   global_connect
   save_stage eco
@@ -80,14 +101,17 @@ if {$before < $hold_margin} {
   read_extracted $spef
 } else {
   puts "eco: no change"
-  close [open $drc_report w]
+  file copy -force [file join $build_dir route_drc.rpt] $drc_report
   foreach kind {odb def} { file copy -force [file join $build_dir route.$kind] [file join $build_dir eco.$kind] }
 }
 
 # CHECKS
+# A router violation left in the final wires stops the stage.
 set handle [open $drc_report]
-puts "eco: [regexp -all -line {^violation type} [read $handle]] router violations"
+set violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
+puts "eco: $violations router violations"
+if {$violations} { error "eco: $violations router violations are left ($drc_report)" }
 puts "eco: [check_antennas -report_file [file join $build_dir eco_antennas.rpt]] antenna violations"
 check_placement -verbose
 report_vt_share eco
