@@ -72,27 +72,78 @@ if {$before < $hold_margin} {
   puts "eco: $changed cells added or changed, $rerouted nets routed again"
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report
+  set fill_removed 1
+} else {
+  puts "eco: no change"
+  file copy -force [file join $build_dir route_drc.rpt] $drc_report
+  set fill_removed 0
+}
 
-  # ROUTER VIOLATIONS
-  # The nets that a violation names lose their wires and are routed again, up to three rounds.
-  for {set round 1} {$round <= 3} {incr round} {
-    set handle [open $drc_report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
-    close $handle
-    if {![llength $names]} break
-    global_route -start_incremental
-    set cleared 0
-    foreach name $names {
-      set name [string range $name 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-      if {$net eq "NULL"} { error "eco: no net $name of the router's report" }
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
-    }
-    global_route -end_incremental
-    puts "eco: round $round, [llength $names] nets of router violations routed again"
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report
+# ROUTER VIOLATIONS
+# Violations left by the router, in the route stage or after the hold buffers, are mended here.
+# Each round destroys the wires of the nets that the report names and of every net on the cells
+# that it names, and routes them again; from the second round those cells also move two sites
+# further along their row, with every other cell locked.
+proc report_names {report kind} {
+  set handle [open $report]
+  set names [lsort -unique [regexp -all -inline "$kind:\\S+" [read $handle]]]
+  close $handle
+  return [lmap name $names { string range $name [string length $kind:] end }]
+}
+
+proc find_named {kind name} {
+  set block [ord::get_db_block]
+  set object [$block find$kind $name]
+  if {$object eq "NULL"} { set object [$block find$kind [string map {\\ {}} $name]] }
+  if {$object eq "NULL"} { error "eco: no [string tolower $kind] $name of the router's report" }
+  return $object
+}
+
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [report_names $drc_report net]
+  set cells [report_names $drc_report inst]
+  if {![llength $nets] && ![llength $cells]} break
+  if {!$fill_removed} {
+    remove_fillers
+    set fill_removed 1
   }
+  set cells [lmap name $cells { find_named Inst $name }]
+  if {$round > 1} {
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + 2 * ($round - 1) * $site_width}] $y
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+  }
+  global_route -start_incremental
+  set cleared {}
+  foreach name $nets { lappend cleared [find_named Net $name] }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend cleared $net }
+    }
+  }
+  set cleared [lsort -unique $cleared]
+  foreach net $cleared {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  puts "eco: round $round, [llength $cleared] nets of router violations routed again,\
+    [expr {$round > 1 ? [llength $cells] : 0}] cells moved"
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report
+}
+
+if {$fill_removed} {
   filler_placement $fill_cells
   global_connect
   save_stage eco
@@ -100,8 +151,6 @@ if {$before < $hold_margin} {
   write_spef $spef
   read_extracted $spef
 } else {
-  puts "eco: no change"
-  file copy -force [file join $build_dir route_drc.rpt] $drc_report
   foreach kind {odb def} { file copy -force [file join $build_dir route.$kind] [file join $build_dir eco.$kind] }
 }
 
