@@ -82,8 +82,8 @@ if {$before < $hold_margin} {
 # ROUTER VIOLATIONS
 # Violations left by the router, in the route stage or after the hold buffers, are mended here.
 # Each round destroys the wires of the nets that the report names and of every net on the cells
-# that it names, and routes them again; from the second round those cells also move two sites
-# further along their row, with every other cell locked.
+# that it names, and routes them again; from the second round those cells also move to the row
+# above, then below, where the legalizer finds them room with every other cell locked.
 proc report_names {report kind} {
   set handle [open $report]
   set names [lsort -unique [regexp -all -inline "$kind:\\S+" [read $handle]]]
@@ -100,7 +100,7 @@ proc find_named {kind name} {
 }
 
 set block [ord::get_db_block]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 for {set round 1} {$round <= 3} {incr round} {
   set nets [report_names $drc_report net]
   set cells [report_names $drc_report inst]
@@ -117,7 +117,7 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach inst $cells {
       lassign [$inst getLocation] x y
       $inst setPlacementStatus PLACED
-      $inst setLocation [expr {$x + 2 * ($round - 1) * $site_width}] $y
+      $inst setLocation $x [expr {$y + ($round == 2 ? 1 : -1) * $row_height}]
     }
     detailed_placement
     foreach inst [$block getInsts] {
