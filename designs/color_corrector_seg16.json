@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/seg16"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
@@ -72,7 +72,10 @@
       "+test=clip",
       "+test=ring",
       "+test=units",
-      "+test=aborts"
+      "+test=aborts",
+      "+test=seg8load",
+      "+test=startmove",
+      "+test=probes +core_period_ns=1.6"
     ],
     "defines": {
       "CC_SEGMENTS": "16"

@@ -351,3 +351,86 @@ write of ERRORS in the cycle that sets a flag   the flag stays set
 core reset during a commit                      the commit ends without loading, after the core leaves reset
 ring reset during a commit                      see "Resets"
 =============================================== ========================================================================
+
+16-segment derivative
+---------------------
+
+The derivative ``color_corrector_seg16`` is the same design with 16 segments in each linearizer and gamma curve instead
+of 8. Its ports, video timing, latency, ring protocol, commits and resets are those described above. The segment count,
+the ID and CONFIG values and the number of segment registers are all that differ.
+
+=========================== ======== ============ ========
+Level                       Segments ID           CONFIG
+=========================== ======== ============ ========
+``color_corrector``         8        0x4343_0001  0x2708
+``color_corrector_seg16``   16       0x4343_1001  0x2710
+=========================== ======== ============ ========
+
+ID holds 0x4343 in bits [31:16], the variant in [15:8] (0x00 for 8 segments, 0x10 for 16) and the revision, 1, in
+[7:0]. CONFIG holds the segment count in [7:0] and LATENCY in [15:8].
+
+Segment registers
+~~~~~~~~~~~~~~~~~
+
+The segment registers keep the addressing of the register map, 0x1000 + 0x80 *c* + 4 *s* + field, with *s* from 0 to
+15. Segments 8 to 15 of each curve take the 32 addresses after segment 7:
+
+===== ============= ================ =================
+Curve Function      Segments 0 to 7  Segments 8 to 15
+===== ============= ================ =================
+0     linearizer R  0x1000 - 0x101F  0x1020 - 0x103F
+1     linearizer G  0x1080 - 0x109F  0x10A0 - 0x10BF
+2     linearizer B  0x1100 - 0x111F  0x1120 - 0x113F
+3     gamma R       0x1180 - 0x119F  0x11A0 - 0x11BF
+4     gamma G       0x1200 - 0x121F  0x1220 - 0x123F
+5     gamma B       0x1280 - 0x129F  0x12A0 - 0x12BF
+===== ============= ================ =================
+
+The new registers have the same fields, widths and access as segments 0 to 7, and no reset value. Addresses of segments
+16 to 31 hold no register. In the base, segments 8 to 31 hold none.
+
+Loading an 8-segment table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An 8-segment table gives exactly the base's output in the derivative when it is loaded as follows:
+
+- segments 0 to 7 take the table as it is;
+- each of segments 8 to 15 takes SEG_START 0x0000_7FFF (start 32767, the top input, with shift 0), SEG_BASE equal to
+  the 8-segment curve's output at input 32767, and SEG_SLOPE and SEG_CURVE 0.
+
+Because every added segment starts at the top input, an input of 32767 is the only one that selects one of them
+(segment 15), and there it gives the value of the 8-segment table. Every other input selects the segment that it
+selects in the base. The testbench run ``seg8load`` loads fitted and random 8-segment tables in this way and checks
+every output beat against the 8-segment model.
+
+Software written for the base must not run unchanged on the derivative. A driver that writes segments 0 to 7 alone
+leaves segments 8 to 15 undefined, and any of them whose start lies at or below an input will take that input. Software
+reads ID first, whose bits [15:8] tell the two levels apart, and loads the number of segments that CONFIG[7:0] gives.
+
+Curve accuracy
+~~~~~~~~~~~~~~
+
+The model fits each curve at both segment counts. The table below is the output of ``python3 model/curve_report.py
+--segments 8 16``. It gives the worst error against the exact curve over inputs 0 to 16384, in LSB of the 16-bit value
+(1.0 = 16384), and for gamma also in 12-bit output codes. Every fitted curve is monotonic over the whole signed input
+range.
+
+====== ========= ======== ========= ======== =========== =================== =========
+curve  direction segments worst LSB at input worst codes worst LSB from 1024 monotonic
+====== ========= ======== ========= ======== =========== =================== =========
+pq     linearize 8        15.22     13634                15.22               yes
+pq     linearize 16       8.63      16322                8.63                yes
+pq     gamma     8        601.99    15       150.50      320.92              yes
+pq     gamma     16       200.44    86       50.11       182.54              yes
+hlg    linearize 8        2.92      14704                2.92                yes
+hlg    linearize 16       1.13      8030                 1.13                yes
+hlg    gamma     8        179.00    3        44.75       152.53              yes
+hlg    gamma     16       63.10     71       15.77       44.43               yes
+bt1886 linearize 8        1.67      8384                 1.67                yes
+bt1886 linearize 16       0.95      7593                 0.95                yes
+bt1886 gamma     8        121.65    1        30.41       103.67              yes
+bt1886 gamma     16       39.24     6        9.81        27.92               yes
+====== ========= ======== ========= ======== =========== =================== =========
+
+At 16 segments the worst gamma error falls to about a third: 50, 16 and 10 codes for PQ, HLG and BT.1886 against 150,
+45 and 30 at 8. As at 8 segments, the worst gamma errors lie near black, at inputs below 100.

@@ -1,5 +1,6 @@
 import functools
 import math
+import os
 import re
 from pathlib import Path
 
@@ -17,19 +18,48 @@ def package_value(name, path=PACKAGE):
     return int(match.group(1))
 
 
-SEGMENTS = package_value('SEGMENTS')
+def package_define(name, path=PACKAGE):
+    match = re.search(r'`define\s+%s\s+(\d+)\s*$' % name, Path(path).read_text(), re.MULTILINE)
+    if match is None:
+        raise ValueError('%s: no `define %s' % (path, name))
+    return int(match.group(1))
+
+
 LATENCY = package_value('LATENCY')
 CURVES = 6
 ONE = 16384
 CODE_MAX = 4095
 NODE_MAX = 8191
+INPUT_MAX = 32767
 NODE_W = 13
 NODE_BITS = 3 * NODE_W
 LATTICE_POINTS = 17
 LATTICE_WORD_W = 3 * NODE_BITS
 LATTICE_WORD_MASK = (1 << LATTICE_WORD_W) - 1
 BANK_WORDS = 256
-ID_VALUE = 0x4343_0001
+
+# LEVELS
+# color_corrector has 8 segments a curve and color_corrector_seg16 has 16. The package's default gives the count
+# unless CC_SEGMENTS is set in the environment or set_segments() picks the other level.
+ID_VARIANTS = {8: 0x00, 16: 0x10}
+ID_REVISION = 0x01
+
+
+def id_value(segments):
+    if segments not in ID_VARIANTS:
+        raise ValueError('no level has %r segments' % (segments,))
+    return 0x4343_0000 | ID_VARIANTS[segments] << 8 | ID_REVISION
+
+
+def set_segments(segments):
+    """Make segments the count of new register sets, tables and fits."""
+    global SEGMENTS, ID_VALUE
+    ID_VALUE = id_value(segments)
+    SEGMENTS = segments
+
+
+PACKAGE_SEGMENTS = package_define('CC_SEGMENTS')
+set_segments(int(os.environ.get('CC_SEGMENTS', PACKAGE_SEGMENTS)))
 
 
 # ARITHMETIC HELPERS
@@ -161,13 +191,15 @@ def segment_address(curve_index, segment, field=0):
 
 
 class Registers:
-    def __init__(self):
+    def __init__(self, segments=None):
+        self.segments = SEGMENTS if segments is None else segments
+        self.id_value = id_value(self.segments)
         self.by_address = {}
         for name, base, count, width, signed, reset, access in FIELDS:
             for index in range(count):
                 self.by_address[base + index] = (name, index, width, signed, reset, access)
         self.raw = {}
-        self.tables = [[dict.fromkeys(('start', 'shift', 'base', 'slope', 'curve')) for _ in range(SEGMENTS)]
+        self.tables = [[dict.fromkeys(('start', 'shift', 'base', 'slope', 'curve')) for _ in range(self.segments)]
                        for _ in range(CURVES)]
         self.complete = set()
         self.status = 0
@@ -185,6 +217,8 @@ class Registers:
 
     def copy(self):
         other = Registers.__new__(Registers)
+        other.segments = self.segments
+        other.id_value = self.id_value
         other.by_address = self.by_address
         other.raw = dict(self.raw)
         other.tables = [[dict(segment) for segment in table] for table in self.tables]
@@ -196,7 +230,7 @@ class Registers:
     # ADDRESS DECODE
     def segment_of(self, addr):
         offset = addr - ADDR_CURVES
-        if 0 <= offset < 0x80 * CURVES and (offset & 0x7F) // 4 < SEGMENTS:
+        if 0 <= offset < 0x80 * CURVES and (offset & 0x7F) // 4 < self.segments:
             return offset // 0x80, (offset & 0x7F) // 4, offset & 3
         return None
 
@@ -250,11 +284,11 @@ class Registers:
             return None if value is None else value & 0xFFFF_FFFF
         name, index, width, signed, reset, access = self.by_address[addr]
         if name == 'ID':
-            return ID_VALUE
+            return self.id_value
         if name == 'STATUS':
             return self.status & 0x3F
         if name == 'CONFIG':
-            return SEGMENTS | LATENCY << 8
+            return self.segments | LATENCY << 8
         if name == 'LATTICE_READ_DATA':
             return self.lattice_read_data >> (32 * index) & 0xFFFF_FFFF
         value = self.raw[addr]
@@ -286,7 +320,7 @@ class Registers:
         return bool(self.raw[ADDR_ERRORS] >> ERROR_BITS.index(bit_name) & 1)
 
     def load_curve(self, curve_index, table):
-        for addr, value in curve_registers(curve_index, table):
+        for addr, value in curve_registers(curve_index, table, self.segments):
             self.write(addr, value)
 
     def curve_table(self, curve_index):
@@ -299,9 +333,10 @@ class Registers:
         return table
 
 
-def curve_registers(curve_index, table):
-    if len(table) != SEGMENTS:
-        raise ValueError('table has %d segments, the package has %d' % (len(table), SEGMENTS))
+def curve_registers(curve_index, table, segments=None):
+    segments = SEGMENTS if segments is None else segments
+    if len(table) != segments:
+        raise ValueError('table has %d segments, the level has %d' % (len(table), segments))
     writes = []
     for segment, entry in enumerate(table):
         addr = segment_address(curve_index, segment)
@@ -399,6 +434,14 @@ def evaluate_curve(table, x):
     return evaluate_segment(table[select_segment(table, x)], x)
 
 
+def widen_table(table, segments):
+    """The table padded to segments with the same output at every input. Only the top input reaches the added
+    segments, because they all start there, and each gives the table's value at that input."""
+    top = evaluate_curve(table, INPUT_MAX)
+    padding = {'start': INPUT_MAX, 'shift': 0, 'base': top, 'slope': 0, 'curve': 0}
+    return [dict(entry) for entry in table] + [dict(padding) for _ in range(segments - len(table))]
+
+
 def evaluate_curve_array(table, xs):
     xs = np.asarray(xs, dtype=np.int64)
     starts = np.array([entry['start'] for entry in table], dtype=np.int64)
@@ -431,10 +474,13 @@ def window(edge, soft):
     return clamp((clamp(edge, -8192, 8191) * soft) >> 8, 0, 4096)
 
 
-def key_secondary(regs, x):
+def key_differences(x):
     luma = (1076 * x[0] + 2777 * x[1] + 243 * x[2] + 2048) >> 12
-    u = x[2] - luma
-    v = x[0] - luma
+    return luma, x[2] - luma, x[0] - luma
+
+
+def key_secondary(regs, x):
+    luma, u, v = key_differences(x)
     chroma = min(max(abs(u), abs(v)) + (min(abs(u), abs(v)) >> 1), 32767)
     hue_cos = regs.get('HUE_COS')
     hue_sin = regs.get('HUE_SIN')

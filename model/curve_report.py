@@ -1,3 +1,4 @@
+import argparse
 import sys
 
 import numpy as np
@@ -23,7 +24,10 @@ def measure(kind, direction, segments):
 
 
 def main():
-    sizes = sorted({8, 16, 32, cc.SEGMENTS})
+    parser = argparse.ArgumentParser(description='Worst error of the fitted segment curves against the exact curves.')
+    parser.add_argument('--segments', type=int, nargs='+', default=[8, 16, 32],
+                        help='segment counts (default: 8 16 32)')
+    sizes = sorted(set(parser.parse_args().segments))
     rows = []
     for kind in KINDS:
         for direction in DIRECTIONS:
@@ -37,13 +41,13 @@ def main():
                'worst LSB from %d' % STEEP_END, 'monotonic')
     widths = [max(len(row[k]) for row in rows + [heading]) for k in range(len(heading))]
     rule = ' '.join('=' * width for width in widths)
-    print('Segment curve fits, SEGMENTS = %d in cc_pkg.sv, inputs 0 to 16384 (1.0 = 16384 both sides)' % cc.SEGMENTS)
+    print('Segment curve fits, inputs 0 to 16384 (1.0 = 16384 both sides)')
     print()
     print(rule)
-    print(' '.join(text.ljust(width) for text, width in zip(heading, widths)))
+    print(' '.join(text.ljust(width) for text, width in zip(heading, widths)).rstrip())
     print(rule)
     for row in rows:
-        print(' '.join(text.ljust(width) for text, width in zip(row, widths)))
+        print(' '.join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     print(rule)
     failed = [row for row in rows if row[-1] != 'yes']
     return 1 if failed else 0

@@ -1,5 +1,8 @@
+import os
 import random
 import re
+import subprocess
+import sys
 from pathlib import Path
 
 import numpy as np
@@ -25,18 +28,66 @@ def sync_clamp(code):
     return min(max(code, 16), 4079)
 
 
-# PACKAGE
+ID_BY_SEGMENTS = {8: 0x4343_0001, 16: 0x4343_1001}
+
+
+@pytest.fixture
+def seg16():
+    kept = cc.SEGMENTS
+    cc.set_segments(16)
+    yield
+    cc.set_segments(kept)
+
+
+def model_segments(environment):
+    command = [sys.executable, '-c', 'import ccmodel; print(ccmodel.SEGMENTS, hex(ccmodel.ID_VALUE))']
+    result = subprocess.run(command, env=environment, cwd=Path(cc.__file__).parent, capture_output=True, text=True,
+                            check=True)
+    return result.stdout.split()
+
+
+# PACKAGE AND LEVELS
 def test_sizes_follow_package():
     text = (Path(cc.__file__).resolve().parent.parent / 'rtl' / 'cc_pkg.sv').read_text()
-    assert cc.SEGMENTS == int(re.search(r'SEGMENTS = (\d+);', text).group(1))
+    assert re.search(r'localparam int SEGMENTS = `CC_SEGMENTS;', text)
+    assert cc.PACKAGE_SEGMENTS == int(re.search(r'`define CC_SEGMENTS (\d+)', text).group(1)) == 8
     assert cc.LATENCY == int(re.search(r'LATENCY = (\d+);', text).group(1)) == 39
+
+
+def test_segments_from_package_or_environment():
+    environment = {key: value for key, value in os.environ.items() if key != 'CC_SEGMENTS'}
+    assert model_segments(environment) == ['8', '0x43430001']
+    assert model_segments(dict(environment, CC_SEGMENTS='16')) == ['16', '0x43431001']
+
+
+def test_levels_only():
+    with pytest.raises(ValueError):
+        cc.set_segments(12)
+    with pytest.raises(ValueError):
+        cc.Registers(segments=32)
+
+
+@pytest.mark.parametrize('segments', [8, 16])
+def test_id_and_config_per_level(segments):
+    regs = cc.Registers(segments=segments)
+    assert regs.read(cc.ADDR_ID) == ID_BY_SEGMENTS[segments]
+    assert regs.read(cc.ADDR_CONFIG) == segments | 39 << 8
+    assert regs.copy().read(cc.ADDR_ID) == ID_BY_SEGMENTS[segments]
+
+
+def test_set_segments(seg16):
+    assert cc.SEGMENTS == 16 and cc.ID_VALUE == 0x4343_1001
+    regs = cc.Registers()
+    assert regs.read(cc.ADDR_CONFIG) == 16 | 39 << 8
+    assert len(regs.tables[0]) == 16
+    assert len(cc.fit_curve('hlg', 'gamma')) == 16
 
 
 # REGISTER MAP
 def test_reset_values():
     regs = cc.Registers()
     expected = {
-        cc.ADDR_ID: 0x4343_0001,
+        cc.ADDR_ID: ID_BY_SEGMENTS[cc.SEGMENTS],
         cc.ADDR_ERRORS: 0,
         cc.ADDR_CONFIG: cc.SEGMENTS | 39 << 8,
         cc.ADDR_CONTROL: 0xBF,
@@ -91,10 +142,23 @@ def test_address_faults_and_read_only():
     regs.write(cc.ADDR_ERRORS, 1 << 4)
     assert not regs.error('bad_address')
     assert regs.write(cc.ADDR_ID, 0) == cc.STATUS_ADDRESS_FAULT
-    assert regs.read(cc.ADDR_ID) == 0x4343_0001
+    assert regs.read(cc.ADDR_ID) == ID_BY_SEGMENTS[cc.SEGMENTS]
     assert regs.write(cc.segment_address(0, cc.SEGMENTS), 0) == cc.STATUS_ADDRESS_FAULT
     assert regs.write(cc.segment_address(6, 0), 0) == cc.STATUS_ADDRESS_FAULT
     assert regs.write(cc.segment_address(0, 0, 3), 0) == 0
+
+
+def test_segment_addresses_per_level():
+    base, derivative = cc.Registers(segments=8), cc.Registers(segments=16)
+    for curve_index in range(cc.CURVES):
+        for segment in range(8, 16):
+            addr = cc.segment_address(curve_index, segment, 2)
+            assert base.write(addr, 5) == cc.STATUS_ADDRESS_FAULT
+            assert derivative.write(addr, 5) == 0
+            assert derivative.read(addr) == 5
+        assert derivative.write(cc.segment_address(curve_index, 16), 0) == cc.STATUS_ADDRESS_FAULT
+        assert derivative.write(cc.segment_address(curve_index, 31, 3), 0) == cc.STATUS_ADDRESS_FAULT
+    assert derivative.read(cc.segment_address(5, 15, 3)) is None
 
 
 def test_reset_keeps_tables():
@@ -185,11 +249,49 @@ def test_curve_registers_round_trip():
     assert regs.curve_table(4) == table
 
 
+def test_curve_registers_check_level():
+    with pytest.raises(ValueError):
+        cc.Registers(segments=16).load_curve(0, cc.fit_curve('pq', 'gamma', 8))
+    with pytest.raises(ValueError):
+        cc.curve_registers(0, cc.fit_curve('pq', 'gamma', 16), 8)
+
+
 @pytest.mark.parametrize('kind', ['pq', 'hlg', 'bt1886'])
 @pytest.mark.parametrize('direction', ['linearize', 'gamma'])
-def test_fitted_curve_shape(kind, direction):
-    table = cc.fit_curve(kind, direction, cc.SEGMENTS)
-    assert len(table) == cc.SEGMENTS
+def test_widened_table_keeps_every_output(kind, direction):
+    table = cc.fit_curve(kind, direction, 8)
+    wide = cc.widen_table(table, 16)
+    assert len(wide) == 16 and wide[:8] == table
+    assert all(entry['start'] == 32767 and entry['slope'] == 0 and entry['curve'] == 0 for entry in wide[8:])
+    xs = np.arange(-32768, 32768)
+    assert np.array_equal(cc.evaluate_curve_array(wide, xs), cc.evaluate_curve_array(table, xs))
+
+
+def test_widened_tables_in_pipeline():
+    base = cc.Registers(segments=8)
+    base.write(cc.ADDR_CONTROL, cc.CONTROL_RESET & ~0x16)
+    base.write(cc.ADDR_LIFT, 30000)
+    derivative = cc.Registers(segments=16)
+    derivative.raw = dict(base.raw)
+    for curve_index, (kind, direction) in enumerate([('pq', 'linearize'), ('hlg', 'linearize'),
+                                                     ('bt1886', 'linearize'), ('pq', 'gamma'), ('hlg', 'gamma'),
+                                                     ('bt1886', 'gamma')]):
+        table = cc.fit_curve(kind, direction, 8)
+        base.load_curve(curve_index, table)
+        derivative.load_curve(curve_index, cc.widen_table(table, 16))
+    lattice = cc.Lattice()
+    rng = random.Random(16)
+    for _ in range(500):
+        rgb = tuple(rng.randrange(4096) for _ in range(3))
+        assert cc.process_pixel(derivative, lattice, rgb) == cc.process_pixel(base, lattice, rgb)
+
+
+@pytest.mark.parametrize('segments', [8, 16])
+@pytest.mark.parametrize('kind', ['pq', 'hlg', 'bt1886'])
+@pytest.mark.parametrize('direction', ['linearize', 'gamma'])
+def test_fitted_curve_shape(kind, direction, segments):
+    table = cc.fit_curve(kind, direction, segments)
+    assert len(table) == segments
     assert table[0]['curve'] == 0 and table[0]['slope'] >= 0 and table[0]['base'] <= 0
     assert table[1]['start'] == 0
     for entry in table:
@@ -205,6 +307,15 @@ def test_bt1886_linearizer_bound():
     xs = np.arange(0, 16385)
     error = np.abs(cc.evaluate_curve_array(table, xs) - cc.exact_curve('bt1886', 'linearize', xs))
     assert error.max() < 1.7
+
+
+@pytest.mark.parametrize('kind', ['pq', 'hlg', 'bt1886'])
+def test_gamma_closer_at_16(kind):
+    xs = np.arange(0, 16385)
+    exact = cc.exact_curve(kind, 'gamma', xs)
+    worst = {segments: np.abs(cc.evaluate_curve_array(cc.fit_curve(kind, 'gamma', segments), xs) - exact).max()
+             for segments in (8, 16)}
+    assert worst[16] < 0.4 * worst[8]
 
 
 # LIFT AND GAIN

@@ -1,6 +1,19 @@
 `timescale 1ns/1ps
 
+// LEVEL
+// The define CC_SEGMENTS picks the design under test and its programs: color_corrector with 8 segments a curve, or
+// color_corrector_seg16 with 16. A macro names the module, because a generate block would move the instance off dut.
+`ifndef CC_SEGMENTS
+`define CC_SEGMENTS 8
+`endif
+`define TB_LEVEL_TOP_8 color_corrector
+`define TB_LEVEL_TOP_16 color_corrector_seg16
+`define TB_LEVEL_TOP(segments) `TB_LEVEL_TOP_``segments
+
 module color_corrector_tb;
+
+  localparam int SEGMENTS = `CC_SEGMENTS;
+  localparam string CASES = (SEGMENTS == 16) ? "tests/cases/seg16/" : "tests/cases/";
 
   // PROGRAM FORMAT
   localparam int VIDEO_WORDS = 32768;
@@ -42,7 +55,7 @@ module color_corrector_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  color_corrector dut (
+  `TB_LEVEL_TOP(`CC_SEGMENTS) dut (
     .clk(clk),
     .rst_n(rst_n),
     .vid_in_tvalid(vid_in_tvalid),
@@ -84,6 +97,9 @@ module color_corrector_tb;
   /* verilator lint_off ZERODLY */
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    // +core_period_ns overrides the sign-off period, so that a run can cross the ring handshakes at another clock
+    // ratio. At the sign-off period a lattice access always returns three ring_clk cycles after its status word.
+    void'($value$plusargs("core_period_ns=%f", period_ns));
     clk_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
     clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
     forever begin
@@ -395,16 +411,16 @@ module color_corrector_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $readmemh({"tests/cases/", test, "_video.hex"}, video_program);
-    $readmemh({"tests/cases/", test, "_ring.hex"}, ring_program);
+    $readmemh({CASES, test, "_video.hex"}, video_program);
+    $readmemh({CASES, test, "_ring.hex"}, ring_program);
     if (video_program[0][159:156] !== OP_HEADER || video_program[0][31:0] !== MAGIC ||
         ring_program[0][127:124] !== OP_HEADER || ring_program[0][31:0] !== MAGIC) begin
-      $display("ERROR tests/cases/%s_video.hex or _ring.hex is missing or not a case file", test);
+      $display("ERROR %s%s_video.hex or _ring.hex is missing or not a case file", CASES, test);
       $display("BENCH FAIL");
       $finish;
     end
     watchdog_ns = longint'(video_program[0][63:32]);
-    $display("run %s: clk period %0.3f ns, watchdog %0d ns", test, period_ns, watchdog_ns);
+    $display("run %s: %0d segments, clk period %0.3f ns, watchdog %0d ns", test, SEGMENTS, period_ns, watchdog_ns);
 
     // Each side idles once its program ends, until the other's has ended too.
     programs_loaded = 1'b1;
