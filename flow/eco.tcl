@@ -82,8 +82,8 @@ if {$before < $hold_margin} {
 # ROUTER VIOLATIONS
 # Violations left by the router, in the route stage or after the hold buffers, are mended here.
 # Each round destroys the wires of the nets that the report names and of every net on the cells
-# that it names, and routes them again; from the second round those cells also move to the row
-# above, then below, where the legalizer finds them room with every other cell locked.
+# that it names, and routes them again; from the second round those cells also get free sites
+# beside them, which the cells around them move to give.
 proc report_names {report kind} {
   set handle [open $report]
   set names [lsort -unique [regexp -all -inline "$kind:\\S+" [read $handle]]]
@@ -100,7 +100,7 @@ proc find_named {kind name} {
 }
 
 set block [ord::get_db_block]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set dbu [$block getDefUnits]
 for {set round 1} {$round <= 3} {incr round} {
   set nets [report_names $drc_report net]
   set cells [report_names $drc_report inst]
@@ -110,24 +110,37 @@ for {set round 1} {$round <= 3} {incr round} {
     set fill_removed 1
   }
   set cells [lmap name $cells { find_named Inst $name }]
+  set moved {}
   if {$round > 1} {
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
+    # The named cells get $round - 1 free sites on each side, and only the cells within 5 um of
+    # them may move to make that room.
+    set window [expr {5 * $dbu}]
+    set free {}
     foreach inst $cells {
-      lassign [$inst getLocation] x y
-      $inst setPlacementStatus PLACED
-      $inst setLocation $x [expr {$y + ($round == 2 ? 1 : -1) * $row_height}]
+      set_placement_padding -instances [get_cells [$inst getName]] -left [expr {$round - 1}] -right [expr {$round - 1}]
+      lassign [$inst getLocation] cx cy
+      foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] ne "PLACED"} continue
+        lassign [$other getLocation] x y
+        if {abs($x - $cx) <= $window && abs($y - $cy) <= $window} { dict set free [$other getName] [$other getLocation] }
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} { $inst setPlacementStatus LOCKED }
     }
     detailed_placement
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
+    dict for {name location} $free {
+      set inst [$block findInst $name]
+      if {[$inst getLocation] ne $location} { lappend moved $inst }
+    }
   }
   global_route -start_incremental
   set cleared {}
   foreach name $nets { lappend cleared [find_named Net $name] }
-  foreach inst $cells {
+  foreach inst [concat $cells $moved] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend cleared $net }
@@ -138,8 +151,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
-  puts "eco: round $round, [llength $cleared] nets of router violations routed again,\
-    [expr {$round > 1 ? [llength $cells] : 0}] cells moved"
+  puts "eco: round $round, [llength $cleared] nets of router violations routed again, [llength $moved] cells moved"
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report
 }
 
