@@ -71,7 +71,8 @@
       "+test=clip",
       "+test=ring",
       "+test=units",
-      "+test=aborts"
+      "+test=aborts",
+      "+test=startmove"
     ]
   },
   "spec": "doc/plan.rst",

@@ -73,8 +73,8 @@
       "+test=ring",
       "+test=units",
       "+test=aborts",
-      "+test=seg8load",
       "+test=startmove",
+      "+test=seg8load",
       "+test=probes +core_period_ns=1.6"
     ],
     "defines": {

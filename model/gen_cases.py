@@ -1677,12 +1677,12 @@ RUNS = {
     'ring': (run_ring, 7),
     'units': (run_units, 8),
     'aborts': (run_aborts, 9),
+    'startmove': (run_startmove, 11),
 }
 
 # Runs of the 16-segment level alone
 RUNS_SEG16 = {
     'seg8load': (run_seg8load, 10),
-    'startmove': (run_startmove, 11),
     'probes': (run_probes, 12),
 }
 
