@@ -116,3 +116,57 @@ plusargs (tb/README.rst).
      - high
      - A response bit in the header; every corrector forwards a response unchanged.
      - bench ``test=ring`` (a response with hop count 0 fed into ``ring_in``)
+
+Review of the 16-segment derivative
+-----------------------------------
+
+Cases DS-1 to DS-4 concern the derivative ``color_corrector_seg16`` (doc/plan.rst, section Derivative: 16 segments)
+and its effect on release 1.0. Each changed the plan as shown and has a run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DS-1
+     - A segment select split over two stages that reads the starts again in the second, while they load only as the
+       token enters the first, mixes an old segment index with a new start on the last beat of the old frame when
+       frames run back to back and a commit at frame moves the starts.
+     - high
+     - Every table field is read in exactly one stage, the one whose token loads it. At 16 segments the select still
+       meets the period in the evaluator's first stage, so no boundary moved: starts are read in stage 1 and the other
+       fields in stage 2, each loaded by the token entering that stage.
+     - bench ``test=startmove`` at both levels (back-to-back frames, commits at frame that move every start, the beats
+       on both sides of each start of frame checked); it fails on a copy of curve_table whose fields load one stage
+       early, at 8 and at 16 segments (tb/README.rst)
+   * - DS-2
+     - A change to the shared segment curve for 16 segments alters the base's netlist at 8, so that release 1.0's
+       layout and sign-off no longer describe the checkout.
+     - medium
+     - The segment count comes from one define, 8 unless the derivative's design file and synthesis setting give 16;
+       the derivative's name is a wrapper of its own. No module changed for 16 segments.
+     - ``make ci-release-rtl`` in CI (the base's synthesized netlist proved equal to release 1.0's RTL, commit
+       b4b0b7b); the base's synthesized netlist byte-identical to route-8's, and its rebuild from an empty build
+       folder giving every stage's DEF byte-identical to route-8's (runs/pin-plan.rst)
+   * - DS-3
+     - The derivative cannot meet the base's locked outline: the die goal and 53% within 2 points leave too little
+       room for its cells.
+     - medium
+     - The derivative has its own locked limits, the base's without its outline goal, and its own outline, fixed at
+       53% of the area of its first routed layout, with its die area as a goal of its configuration.
+     - runs/seg16-1.rst (measured area and outline); sign-off of the derivative with signoff/color_corrector_seg16.toml
+       (die area goal, utilization check), run SIGNOFF_RUN
+   * - DS-4
+     - Software written for the base programs segments 0 to 7 only; on the derivative segments 8 to 15 keep their
+       power-up contents and a start at or below the input selects one of them.
+     - medium
+     - The derivative has its own ID value (0x4343_1001) and CONFIG reads 16; doc/interface.rst says how an 8-segment
+       table loads into 16 segments with the same output (segments 8 to 15 start at the top code, base equal to the
+       curve's value there, slope and curvature zero).
+     - bench ``test=seg8load`` on the derivative (8-segment tables padded to 16, matched beat for beat to the base's
+       model), ``test=ring`` (ID and CONFIG at each level) and the model's tests of the padding
+
