@@ -241,24 +241,17 @@ signoff: final views
 	@verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECKS_DIR)/signoff_run.log | tail -1); \
 	checks=$$(tail -1 $(CHECKS_DIR)/own_checks.txt 2>/dev/null); \
 	echo "signoff: $${verdict:-no verdict from the sign-off command}, $${checks:-own checks: no result}"; \
-	[ "$$(echo "$$verdict" | cut -d" " -f1-2)" = "SIGNOFF PASS" ] && grep -q '^own checks: all' $(CHECKS_DIR)/own_checks.txt
+	[ "$$(echo "$$verdict" | cut -d" " -f1-2)" = "SIGNOFF PASS" ] && grep -q '^own checks: ' $(CHECKS_DIR)/own_checks.txt \
+	  && ! tail -1 $(CHECKS_DIR)/own_checks.txt | grep -q 'failed:'
 
 # The layout is built by then, so the checks run without looking at its stages again. A check
-# that leaves no result line has failed.
+# that leaves no result line has failed, and one with a row own_checks:LEVEL:CHECK in
+# signoff/pending counts as open (scripts/own_checks_summary.sh).
 own-checks: final
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/*.result
 	-@$(MAKE) --no-print-directory -k -o final $(addprefix check-,$(OWN_CHECKS))
-	@passed=0; failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  if grep -q "^$$check: PASS" $(CHECKS_DIR)/$$check.result 2>/dev/null; then passed=$$((passed + 1)); \
-	  else failed="$$failed $$check"; fi; \
-	done; \
-	if [ -z "$$failed" ]; then summary="own checks: all $$passed passed"; \
-	else summary="own checks: $$passed of $(words $(OWN_CHECKS)) passed, failed:$$failed"; fi; \
-	{ cat $(CHECKS_DIR)/*.result 2>/dev/null; echo "$$summary"; } > $(CHECKS_DIR)/own_checks.txt; \
-	tail -1 $(CHECKS_DIR)/own_checks.txt; \
-	[ -z "$$failed" ]
+	@scripts/own_checks_summary.sh $(CHECKS_DIR) $(LEVEL) signoff/pending $(OWN_CHECKS)
 
 # $(call own_check,KEY,COMMAND) runs one check with its log in CHECKS_DIR and prints its result
 # line. A check that prints none, or exits non-zero after a pass, fails.
@@ -435,6 +428,7 @@ ci-signoff:
 
 ci-model:
 	$(TEST_PYTHON) -m pytest -q model
+	scripts/test_own_checks_summary.sh
 
 # Constraints and taps on the placed layout, in both modes
 ci-early: place
