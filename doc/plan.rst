@@ -335,6 +335,114 @@ of run route-7. The margins of the last two stages cover the difference between 
 wires, and the ECO. Each margin was set from the routed runs so that no stage is more than 20 ps optimistic on the
 200 worst setup endpoints net of its margin (runs/correlation-1.rst, route-3.rst, route-5.rst, route-7.rst).
 
+Derivative: 16 segments
+-----------------------
+
+The derivative ``color_corrector_seg16`` is the same RTL with 16 segments per linearizer and gamma curve, the count
+that the first plan assumed, on an outline of its own (``make LEVEL=color_corrector_seg16``). ``cc_pkg`` takes
+``SEGMENTS`` from the define ``CC_SEGMENTS``, 8 unless the level's design file and synthesis setting define it as 16,
+and ``rtl/color_corrector_seg16.sv`` wraps the core under the derivative's name, so that every flat name carries
+``u_core.``. Nothing else in the RTL changed: the segment select, the table registers and the read mux are already
+written for any count, and at 8 segments the base's synthesized netlist is byte-identical to route-8's and proved equal
+to release 1.0's RTL (``make ci-release-rtl``). Ports, latency (39 cycles) and the register map are the base's; ID and
+CONFIG tell the two apart (doc/interface.rst).
+
+Each table field is still read in one stage only. The evaluator's first stage reads the starts, which load as the
+commit token enters it, and its second reads shift, base, slope and curvature, which load one edge later as the token
+enters that stage. At 16 segments the select met the period at synthesis with the other paths (the latest path of the
+first synthesis lies in the key), so no stage boundary moved.
+
+Size
+~~~~
+
+The first synthesis of the derivative gave 128,590 cells with 25,610 registers, 17,047 um2 of cells beside the
+macros, against 107,217 and 19,262 for the base (run seg16-1). By unit (``make units``, units kept as modules):
+
+======================= ============ ============ =================================================
+Unit                    Base         Derivative   Change
+======================= ============ ============ =================================================
+shadow registers        11,190       20,621       segments 8 to 15 of six curves, and their gates
+active curve tables     6,348        12,684       the same, held twice for the two loads
+segment curves (4)      29,752       39,852       16-way compares and field muxes, per evaluator
+other units             60,818       60,779
+total                   108,108      133,936
+======================= ============ ============ =================================================
+
+The size check's ceiling is 150,000 logic cells; the plan's 127,800 for 16 segments before the rework is replaced by
+these figures.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The first routed layout, seg16-1, on a core sized from synthesis (352.404 x 234.900 um), measured standard cells
+22,321 um2, taps 303 um2 and macros 22,472 um2, 45,096 um2 in all (54.5%). At 53% that is a core of 85,087 um2, or
+357.25 x 238.17 um as 3:2, which on the kit's grid becomes 6,616 sites by 882 rows: 357.264 x 238.140 um (85,079 um2,
+aspect 1.5002). With the base's 1.08 um margin the die is 359.424 x 240.300 um, 86,370 um2, the goal in the
+derivative's configuration. flow/settings_seg16.tcl holds the outline.
+
+The floorplan keeps the base's structure: the 16 macros in two rows flush north and south in the east 180 um, facing
+pairs with clock pins towards the band, the front end in the west 177 um with the larger tables between the lanes.
+Every signal pin comes from the derivative's pin plan, flow/pins_color_corrector_seg16.tsv, written from seg16-1:
+video in on the west and out on the east edge near mid height, ring, scan and resets on the south edge west of the
+macros, and ``clk`` on the M5 track nearest the centre of the south row's first channel, found from the placed macros
+(x = 200.124 um, the first pin slot of the 1 um window centred on the channel, as for the base).
+
+Scan
+~~~~
+
+Sixteen chains, one domain each. The derivative has 18,240 ``clk`` flops and 7,370 ``ring_clk`` flops, and 11 and 5
+chains make the longest chain shortest: 1,659 flops (12 and 4, the base's split, would give 1,843). Its constraints
+set the split (constraints/flow_seg16.sdc and the modes' files), and the stitch stops if it is not the best one.
+
+Power grid
+~~~~~~~~~~
+
+The flow's own drop stage (``make ir``) times the block at the timer's default activity, about 2.6 times the
+workload's logic power, with each macro at 2.0 mW, and feeds each rail from 70 um bumps on a 140 um grid, one in three
+on each net. On the base it reads 2.02% on VSS (route-8). The worst nodes of every layout lie in clusters of full
+adders within a few um of the lattice's west edge, at about ten times the mean drop of all cells (15.2 against 0.95 mV
+on seg16-3).
+
+Two readings place that drop. Fed from every M9 strap in place of the bumps, the worst node reads the same, so the
+drop lies below the mesh. With the grid rebuilt in place on seg16-3's placement and analyzed again, doubling the M9
+sets moves it by 0.4 mV and doubling the M5 straps by 6.2 mV (runs/seg16-3.rst). Each row's M1 and M2 rails reach
+M8 only through the M5 straps (0.12 um, two nets a set) and their stacks of five rows of cuts to M8, which the deck's
+M6 width rule caps; the rails' current walks along the 0.018 um rails to the nearest strap of its net and up one
+stack. The strap pitch therefore sets both the rail length and the number of stacks that share a cluster's current,
+and the drop falls nearly with it (15.2, 11.5 and 9.0 mV at 20, 30 and 40 sets a pair period).
+
+The derivative takes 40 M5 sets (pitch 1.128 um, the straps' width and spacing unchanged) and 8 M9 sets (pitch 5.643
+um, 1.6 um straps 1.2 um apart, a set still centred on each channel); M8 keeps 1.6 um straps at a 5.6 um pitch (79% of
+the core). The M5 straps then take 28% of M5, where seg16-3's routing used about 11% of the tracks; M8 and M9 carry no
+signals. Measured with the flow's stage:
+
+========== =============== ========== ========== ==========================================
+Layout     Default power   VDD        VSS        Grid (M5 sets, M9 sets a pair period)
+========== =============== ========== ========== ==========================================
+route-8    266 mW          1.92%      2.02%      base: 20, 4
+seg16-1    262 mW          1.71%      1.58%      20, 8; core 352.4 x 234.9 um
+seg16-2    284 mW          1.85%      1.67%      20, 8
+seg16-3    269 mW          1.64%      2.17%      20, 8
+seg16-4    279 mW          1.14%      1.25%      40, 8; the final layout
+========== =============== ========== ========== ==========================================
+
+Timing and margins
+~~~~~~~~~~~~~~~~~~
+
+Clocks, port budgets, uncertainty, OCV, the SLVT limit, the setup margins of every stage and the measured layer RC
+are the base's. The hold margins of the last stages are higher (tech/stage_margins_seg16.tsv: 16 ps after the clock
+tree, 14 ps at global route, 12 ps at route and ECO, against 10, 8 and 5), so that hold at FF keeps the 4 to 6 ps that
+flat chip timing can take from a block's hold (doc/integration.rst).
+
+The global-route stage's setup repair sizes every cell for slack and area, and gives slack back on paths that met,
+which the placement and clock tree margins cover (section Wire estimates and stage margins). On the derivative it was
+tried held to the cells of failing paths, with the placement and clock tree margins 10 ps lower (90 and 75 ps), on run
+seg16-2. It kept 19 ps more at global route on seg16-1's clock tree (WNS +44.8 against +26.0 ps), but the stage
+margins failed: with no slack given back, the 200 worst endpoints after routing reach paths that met with room early
+and lose it later, such as the ring's lattice read data, which falls from +466.7 ps at synthesis and +232.7 ps at
+placement to +70.0 ps routed (runs/seg16-2.rst). The derivative keeps the base's repair and margins, which passed on
+seg16-1 (most optimistic +18.8 ps at route, within 20).
+
 Verification
 ------------
 

@@ -115,7 +115,8 @@ with open(def_file) as handle:
                 if "+ USE CLOCK" in text:
                     name = text.split()[1]
                     head = text.split("+ ROUTED")[0]
-                    connections = re.findall(r"\( (\S+) (\S+) \)", head)
+                    connections = [(re.sub(r"^u_core\.", "", instance), pin)
+                                   for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
                     nets[name] = (connections, re.split(r"\+ ROUTED |\bNEW ", text)[1:])
 if die is None or not components or not pins:
     fail(f"{def_file} has no die area, components or pins")
