@@ -17,6 +17,8 @@ else
 $(error LEVEL is color_corrector or color_corrector_seg16, not $(LEVEL))
 endif
 TOP := $(LEVEL)
+# The derivative wraps the core as u_core, so its flat names carry this prefix.
+HIER := $(if $(LEVEL_SUFFIX),u_core.)
 LEVEL_SETTINGS := $(if $(LEVEL_SUFFIX),flow/settings$(LEVEL_SUFFIX).tcl)
 
 TECH_DIR := $(BUILD)/tech
@@ -360,7 +362,7 @@ own-check-faults: final views
 	$(call fault,scan_flush,macro_enabled,awk -f tests/cases/macro_enabled.awk $(FINAL_NETLIST) \
 	  > $(FAULTS_DIR)/macro_enabled.v && scripts/scan_flush.sh $(FAULTS_DIR)/macro_enabled.v $(SCAN_CHAINS) \
 	  $(FAULTS_DIR)/macro_enabled $(CHECK_SIM),FAIL)
-	$(call fault,reset_x,held_flop,awk -v 'flop=u_lane0.u_clip.valid_stage[1]' -f tests/cases/held_flop.awk \
+	$(call fault,reset_x,held_flop,awk -v 'flop=$(HIER)u_lane0.u_clip.valid_stage[1]' -f tests/cases/held_flop.awk \
 	  $(FINAL_NETLIST) > $(FAULTS_DIR)/held_flop.v \
 	  && scripts/reset_x.sh $(FAULTS_DIR)/held_flop.v $(FAULTS_DIR)/held_flop $(CHECK_SIM),FAIL)
 	$(call fault,clock_insertion,no_tree,CHECK_DB=$(FLOW_DIR)/place.odb CHECK_OUT=$(FAULTS_DIR) \

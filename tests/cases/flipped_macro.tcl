@@ -3,7 +3,7 @@
 read_db [file join $::env(BUILD_DIR) place.odb]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match {u_lane0*g_bank*0*} [$inst getName]]} {
+  if {[[$inst getMaster] isBlock] && [string match {*u_lane0*g_bank*0*} [$inst getName]]} {
     $inst setPlacementStatus PLACED
     $inst setOrient R0
     $inst setPlacementStatus LOCKED
