@@ -90,7 +90,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_seg16.sdc"
     ]
   },
   "goal": {
