@@ -159,7 +159,7 @@ and its effect on release 1.0. Each changed the plan as shown and has a run that
      - The derivative has its own locked limits, the base's without its outline goal, and its own outline, fixed at
        53% of the area of its first routed layout, with its die area as a goal of its configuration.
      - runs/seg16-1.rst (measured area and outline); sign-off of the derivative with signoff/color_corrector_seg16.toml
-       (die area goal, utilization check), run SIGNOFF_RUN
+       (die area goal, utilization check), run signoff-7 (runs/signoff-7.rst)
    * - DS-4
      - Software written for the base programs segments 0 to 7 only; on the derivative segments 8 to 15 keep their
        power-up contents and a start at or below the input selects one of them.
