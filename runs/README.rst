@@ -26,6 +26,15 @@ route-7 (route-7.rst)               250101b    GDS, views   +23.1       0       
 route-8 (route-7.rst)               0113a2e    GDS, views   +30.0       0          +8.0       0        0     39,928      132,333
 signoff-5 (signoff-5.rst)           fc2e630    sign-off     +43.6       0          +7.8       n/a      0     n/a         n/a
 release-1 (release-1.0.rst)         bf5ae75    sign-off     +43.6       0          +7.8       n/a      0     n/a         n/a
+seg16-1 (seg16-1.rst)               0dfd8b9    GDS          +15.5       0          +15.1      0        0     45,096      172,011
+seg16-2 (seg16-2.rst)               1d680ea    GDS          +26.2       0          +12.4      0        0     not kept    not kept
+seg16-3 (seg16-3.rst)               911f5cb    GDS, views   +26.2       0          +12.9      0        0     44,723      168,187
+seg16-4 (seg16-4.rst)               66721d2    GDS, views   +28.7       0          +15.0      0        0     45,193      172,442
+seg16-d55 (correlation-5.rst)       66721d2+   GDS          +19.8       0          +14.8      0        0     44,842      169,614
+seg16-d55s30 (correlation-5.rst)    66721d2+   GDS          +27.4       0          +12.7      0        0     44,836      168,618
+signoff-6 (signoff-6.rst)           66721d2    sign-off     +43.6       0          +7.8       n/a      0     n/a         n/a
+signoff-7 (signoff-7.rst)           9659d61    sign-off     +38.4       0          +14.4      n/a      0     n/a         n/a
+release-2 (release-1.1.rst)         4ab6472    sign-off     +38.4       0          +14.4      n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
@@ -34,3 +43,8 @@ capacity, DRC counts the router's violations, and instances leave out fill and d
 own timing and, for DRC, the markers it judges; signoff-1 was stopped before its DRC check. From route-5 on, the routed figures are those after the hold ECO, and the outline is the frozen one. From route-7 on, the
 layer capacitance is the one measured on route-6 (correlation-3.rst). route-1 and route-2 ran with the flow scripts that
 landed in 8cd355d, and with a copy of the constraints that named 12 ``clk`` scan chains.
+
+The seg16 rows are the derivative, ``color_corrector_seg16``. seg16-4 was first built on commit f8f2622 and rebuilt
+from an empty folder on 66721d2 with the same figures at every stage; its area and instances are the rebuild's.
+seg16-d55 and seg16-d55s30 are scratch layouts of 66721d2 with other settings (placement density 0.55, and 30 M5
+strap sets), not kept. signoff-6 is the base's sign-off on route-8's layout rebuilt from an empty folder.
