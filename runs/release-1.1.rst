@@ -89,4 +89,6 @@ side by side at 7 threads each, while sign-off run signoff-7 ran on 4 cores besi
     ci: 10 passed, 0 failed
 
 After 165b62d the Makefile changed only in the own checks' bad inputs, which CI does not run; the other commits
-change documents, records and the flow's notes.
+change the derivative's design file, documents, records and the flow's notes. .ci/run on a clean clone of commit
+428b3f7, the release record's own commit, with an empty HOME and nothing else running: 10 of 10 steps passed in 12.7
+minutes.
