@@ -76,3 +76,10 @@ max = 40
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# OUTLINE
+# Fixed after the derivative's first routed layout: a 3:2 core of 357.264 x 238.140 um at 53%
+# utilization of the measured area, with the base's 1.08 um margin; die 359.424 x 240.300 um.
+[[goal]]
+figure = "die_area_um2"
+max = 86370

@@ -7,13 +7,6 @@ synth = "build/seg16/synth/synth.v"
 def = "build/seg16/flow/final.def"
 gds = "build/seg16/flow/final.gds"
 
-# OUTLINE
-# Fixed after the first routed layout, seg16-1: a 3:2 core of 357.264 x 238.140 um at 53% of the
-# measured area, with the base's 1.08 um margin; die 359.424 x 240.300 um (doc/plan.rst).
-[[goal]]
-figure = "die_area_um2"
-max = 86370
-
 # MODES
 [[mode]]
 name = "func"
