@@ -49,8 +49,9 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tb/bench.mk
 
-.PHONY: all tech synth units floorplan pdn scan_swap global_place scan_stitch place cts grt route \
-  eco final ir views picture equivalence ci-flow check-floorplan check-floorplan-flipped clean
+.PHONY: all tech synth units floorplan pdn scan_swap global_place scan_stitch spares place cts grt route \
+  eco final ir views picture equivalence ci-flow check-floorplan check-floorplan-flipped \
+  check-floorplan-unchained clean
 
 all: place
 
@@ -104,8 +105,14 @@ scan_stitch: global_place
 	  $(PNR_RUN) flow/scan_stitch.tcl)
 	@grep '^scan:' $(LOGS)/scan_stitch.log || true
 
-place: scan_stitch
-	$(call stage,place,$(FLOW_DIR)/scan_stitch.def flow/detail_place.tcl $(FLOW_COMMON),\
+# Spare islands go in after the stitch, so their flops are on no chain. The stage writes the
+# spare list, which the checks that count flops read.
+spares: scan_stitch
+	$(call stage,spares,$(FLOW_DIR)/scan_stitch.def flow/spares.tcl $(FLOW_COMMON),$(PNR_RUN) flow/spares.tcl)
+	@grep '^spares:' $(LOGS)/spares.log || true
+
+place: spares
+	$(call stage,place,$(FLOW_DIR)/spares.def flow/detail_place.tcl $(FLOW_COMMON),\
 	  $(PNR_RUN) flow/detail_place.tcl)
 	@grep '^stage place' $(LOGS)/place.log || true
 
@@ -131,7 +138,7 @@ eco: route
 KLAYOUT := klayout
 
 final: eco
-	$(call stage,final,$(FLOW_DIR)/eco.def flow/final.tcl $(FLOW_COMMON),$(PNR_RUN) flow/final.tcl)
+	$(call stage,final,$(FLOW_DIR)/eco.def $(FLOW_DIR)/spares.tsv flow/final.tcl $(FLOW_COMMON),$(PNR_RUN) flow/final.tcl)
 	$(call stage,gds,$(FLOW_DIR)/final.def flow/merge_gds.py $(TECH_FILES),\
 	  $(KLAYOUT) -zz -r flow/merge_gds.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def \
 	  -rd gds_file=$(FLOW_DIR)/final.gds)
@@ -169,6 +176,7 @@ handoff-folder: views
 	@mkdir -p $(HANDOFF_DIR)/tech $(HANDOFF_DIR)/runs
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(addprefix $(FLOW_DIR)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/spare_list.tsv $(HANDOFF_DIR)/$(TOP)_spares.tsv
 	cp $(TECH_DIR)/*.tcl $(TECH_MARGINS) $(HANDOFF_DIR)/tech
 	cp runs/correlation-*.rst $(HANDOFF_DIR)/runs
 	@{ echo "commit $$(git rev-parse HEAD)"; \
@@ -216,6 +224,14 @@ check-floorplan-flipped: place
 	@grep -q '^FAIL: .* orientation R0, planned R180' $(LOGS)/check_floorplan_flipped.log
 	@grep -E '^(FAIL|check)' $(LOGS)/check_floorplan_flipped.log
 
+# The scan part must fail on the placed design, spares in, with one functional flop off its chain.
+check-floorplan-unchained: place
+	$(PNR_RUN) tests/cases/unchained_flop.tcl > $(LOGS)/unchained_flop.log 2>&1
+	! CHECK_DB=$(FLOW_DIR)/tests/unchained_flop.odb $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan_unchained.log 2>&1
+	@grep -q '^FAIL: 1 of .* scan flops on no chain' $(LOGS)/check_floorplan_unchained.log
+	@grep -E '^(FAIL|check)' $(LOGS)/check_floorplan_unchained.log
+
 clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(LOGS) $(BUILD)/equivalence
 
@@ -230,10 +246,11 @@ FAULTS_DIR := $(CHECKS_DIR)/faults
 FINAL_DB := $(FLOW_DIR)/final.odb
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.tsv
+SPARE_LIST := $(FLOW_DIR)/spares.tsv
 OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix rc_correlation stage_margins route_equivalence
 SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 
-.PHONY: signoff own-checks check-slacks rc-trials layer-rc-fit integration-figures own-check-faults $(addprefix check-,$(OWN_CHECKS))
+.PHONY: signoff own-checks check-slacks rc-trials layer-rc-fit grid-trials integration-figures own-check-faults $(addprefix check-,$(OWN_CHECKS))
 
 signoff: final views
 	@mkdir -p $(CHECKS_DIR)
@@ -309,6 +326,13 @@ layer-rc-fit: check-slacks
 	CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/slacks $(PNR_RUN) scripts/layer_rc_fit.tcl > $(CHECKS_DIR)/layer_rc_fit.log 2>&1
 	python3 scripts/layer_rc_fit.py $(CHECKS_DIR)/slacks/layer_wire.tsv
 
+# The flow's own drop with the grid rebuilt in place at other M5 strap counts (doc/plan.rst,
+# section Power grid)
+GRID_COUNTS := 22 24 26 28
+
+grid-trials: ir
+	scripts/grid_trials.sh $(FINAL_DB) $(FLOW_DIR)/ir_tt.spef $(CHECKS_DIR)/grid_trials '$(GRID_COUNTS)' $(PNR_RUN)
+
 # Figures of doc/integration.rst, in both modes at SS, TT and FF
 integration-figures: final
 	@rm -rf $(CHECKS_DIR)/integration
@@ -325,11 +349,17 @@ integration-figures: final
 check-stage_margins: check-slacks
 	$(call own_check,stage_margins,python3 scripts/compare_slacks.py margins $(CHECKS_DIR)/slacks $(TECH_MARGINS))
 
+# The proof runs on a copy of the netlist with the listed spares left open (scripts/strip_spares.py).
+# $(call open_spares_proof,NETLIST,WORK)
+open_spares_proof = python3 scripts/strip_spares.py $(SPARE_LIST) $(1) $(2)/open_spares.v \
+  && $(EQUIV_RUN) $(TECH_DIR) $(2)/open_spares.v $(SYNTH_DIR)/stages $(2)/proof $(RTL_FILES)
+
 check-route_equivalence: final
-	$(call own_check,route_equivalence,$(EQUIV_RUN) $(TECH_DIR) $(FINAL_NETLIST) $(SYNTH_DIR)/stages \
-	  $(CHECKS_DIR)/equivalence $(RTL_FILES) \
-	  && echo "route_equivalence: PASS $(FINAL_NETLIST) proved equal to the RTL with scan_en at 0" \
-	  || echo "route_equivalence: FAIL no proof that $(FINAL_NETLIST) equals the RTL")
+	$(call own_check,route_equivalence,mkdir -p $(CHECKS_DIR)/equivalence \
+	  && $(call open_spares_proof,$(FINAL_NETLIST),$(CHECKS_DIR)/equivalence) \
+	  && echo "route_equivalence: PASS $(FINAL_NETLIST) with its $$(tail -n +2 $(SPARE_LIST) | wc -l) spare cells open\
+	    proved equal to the RTL with scan_en at 0" \
+	  || echo "route_equivalence: FAIL no proof that $(FINAL_NETLIST) with its spares open equals the RTL")
 
 # The hand-off views against the routed layout. make handoff runs these two, make signoff does not.
 .PHONY: check-view_lef check-view_liberty
@@ -380,8 +410,17 @@ own-check-faults: final views
 	$(call fault,stage_margins,slacks_close_margins,python3 scripts/compare_slacks.py margins tests/cases/slacks_close \
 	  $(TECH_MARGINS),PASS)
 	$(call fault,route_equivalence,inverted_output,awk -f tests/cases/inverted_output.awk $(FINAL_NETLIST) \
-	  > $(FAULTS_DIR)/inverted_output.v && $(EQUIV_RUN) $(TECH_DIR) $(FAULTS_DIR)/inverted_output.v $(SYNTH_DIR)/stages \
-	  $(FAULTS_DIR)/equivalence $(RTL_FILES) && echo "route_equivalence: PASS" || echo "route_equivalence: FAIL",FAIL)
+	  > $(FAULTS_DIR)/inverted_output.v && mkdir -p $(FAULTS_DIR)/inverted_output \
+	  && $(call open_spares_proof,$(FAULTS_DIR)/inverted_output.v,$(FAULTS_DIR)/inverted_output) \
+	  && echo "route_equivalence: PASS" || echo "route_equivalence: FAIL",FAIL)
+	$(call fault,route_equivalence,unclocked_flop_netlist,awk -v 'flop=$(HIER)u_lane0.u_clip.valid_stage[1]' \
+	  -f tests/cases/unclocked_flop.awk $(FINAL_NETLIST) > $(FAULTS_DIR)/unclocked_flop.v \
+	  && mkdir -p $(FAULTS_DIR)/unclocked_flop \
+	  && $(call open_spares_proof,$(FAULTS_DIR)/unclocked_flop.v,$(FAULTS_DIR)/unclocked_flop) \
+	  && echo "route_equivalence: PASS" || echo "route_equivalence: FAIL",FAIL)
+	$(call fault,clock_insertion,unclocked_flop,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) \
+	  CHECK_FLOP='$(HIER)u_lane0.u_clip.valid_stage[1]' $(PNR_RUN) tests/cases/unclocked_flop.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/unclocked_flop.odb CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) scripts/check_insertion.tcl,FAIL)
 	$(call fault,view_lef,shifted_pin,awk -v 'pin=vid_out_tdata[3]' -f tests/cases/shifted_pin.awk \
 	  $(FLOW_DIR)/views/$(TOP).lef > $(FAULTS_DIR)/shifted_pin.lef \
 	  && python3 scripts/check_view_lef.py $(FAULTS_DIR)/shifted_pin.lef $(FLOW_DIR)/final.def,FAIL)
@@ -399,10 +438,13 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 TEST_PYTHON := /usr/bin/python3
 CI_THREADS := 7
 CI_LEVELS := color_corrector color_corrector_seg16
-CI_STEPS := ci-signoff ci-flow check-floorplan ci-early $(if $(LEVEL_SUFFIX),,ci-model ci-release-rtl)
+CI_STEPS := ci-signoff ci-flow check-floorplan check-floorplan-unchained ci-early ci-release-rtl $(if $(LEVEL_SUFFIX),,ci-model)
 
-# Release 1.0 is commit b4b0b7b. The base's netlist from today's RTL must equal its RTL.
+# Each level's netlist from today's RTL must equal the RTL of the release that brought the level:
+# release 1.0 (commit b4b0b7b) for the base, release 1.1 (commit 4ab6472) for the derivative.
 RELEASE_1_0 := b4b0b7b
+RELEASE_1_1 := 4ab6472
+RELEASE_RTL_COMMIT := $(if $(LEVEL_SUFFIX),$(RELEASE_1_1),$(RELEASE_1_0))
 
 .PHONY: ci ci-level ci-signoff ci-model ci-early ci-release-rtl
 
@@ -415,7 +457,7 @@ ci:
 	@failed=$$(cat build/ci/*.log | grep -c '^ci: .* FAILED in'); \
 	passed=$$(cat build/ci/*.log | grep -c '^ci: .* passed in'); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(CI_LEVELS)) * 4 + 2 )) ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(CI_LEVELS)) * 6 + 1 )) ]
 
 ci-level:
 	@for step in $(CI_STEPS); do \
@@ -436,13 +478,13 @@ ci-model:
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
-# The base's synthesized netlist against release 1.0's RTL, taken from the repository's history
+# The level's synthesized netlist against its release's RTL, taken from the repository's history
 RELEASE_RTL_DIR := $(BUILD)/release_rtl
 
 ci-release-rtl: synth
 	@rm -rf $(RELEASE_RTL_DIR) && mkdir -p $(RELEASE_RTL_DIR)
-	@git cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null || git fetch -q --depth=1 origin $(RELEASE_1_0) || \
-	  { echo "release rtl: commit $(RELEASE_1_0) is not in this checkout"; exit 1; }
-	git archive $(RELEASE_1_0) rtl | tar -x -C $(RELEASE_RTL_DIR)
+	@git cat-file -e $(RELEASE_RTL_COMMIT)^{commit} 2>/dev/null || git fetch -q --depth=1 origin $(RELEASE_RTL_COMMIT) || \
+	  { echo "release rtl: commit $(RELEASE_RTL_COMMIT) is not in this checkout"; exit 1; }
+	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL_DIR)
 	$(EQUIV_RUN) $(TECH_DIR) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/release_equivalence \
 	  $(RELEASE_RTL_DIR)/rtl/cc_pkg.sv $$(ls $(RELEASE_RTL_DIR)/rtl/*.sv | grep -v '/cc_pkg.sv$$')

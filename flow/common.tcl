@@ -131,3 +131,51 @@ proc check_vt_share {stage} {
     error [format "stage %s: SLVT share %.1f%% is over the %.0f%% limit" $stage [expr {100 * $share}] [expr {100 * $::slvt_limit}]]
   }
 }
+
+# SPARE CELLS
+# The spare list that the spares stage writes, as a dict of cell name and master. Checks that
+# count flops leave out exactly these, and each spare flop must still have its clock tied low.
+proc spare_list {} {
+  set path [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : [file join $::build_dir spares.tsv]}]
+  if {![file exists $path]} { error "no spare list at $path" }
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {[lindex $lines 0] ne "cell\tmaster\tisland\tx_um\ty_um"} { error "spare list $path has no header" }
+  set spares [dict create]
+  foreach line [lrange $lines 1 end] {
+    lassign [split $line "\t"] name master
+    dict set spares $name $master
+  }
+  return $spares
+}
+
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [string match TIELO* [[[$driver getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
+# Spare flops of the database, each checked against the list: still a plain flop with its
+# clock and data tied low. A listed cell that is missing or changed is an error.
+proc spare_flops {block} {
+  set flops [dict create]
+  dict for {name master} [spare_list] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "spare $name of the list is not in the design" }
+    if {[[$inst getMaster] getName] ne $master} { error "spare $name is [[$inst getMaster] getName], listed as $master" }
+    set cell [$inst getMaster]
+    if {![$cell isSequential] || [string match ICG* $master]} continue
+    if {[string match SDF* $master]} { error "spare flop $name is a scan flop" }
+    foreach pin {CLK D} {
+      if {![tied_low [$inst findITerm $pin]]} { error "spare flop $name has its $pin pin on a net that no tie cell drives" }
+    }
+    dict set flops $name $inst
+  }
+  return $flops
+}

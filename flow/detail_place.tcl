@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage scan_stitch
+load_stage spares
 timing_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

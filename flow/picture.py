@@ -201,6 +201,7 @@ if png_file:
         "strap": ("#e3eaf4", "#e3eaf4", 1, 0),
         "cell": ("#cfcfcf", "#cfcfcf", 0, 0),
         **{name: (colour, colour, 0, 0) for name, (prefixes, colour) in owners.items()},
+        "spare islands": ("#101010", "#101010", 0, 0),
         "macro edge": ("#ffffff", "#8c8270", 1, 1),
         "macro pins": ("#4a4234", "#4a4234", 0, 0),
         **{name: (colour, colour, 0, 0) for name, (prefixes, colour) in ports.items()},
@@ -216,12 +217,22 @@ if png_file:
             shapes["strap"].insert(db.Path([db.Point(x1, y1), db.Point(x2, y2)], width).polygon())
 
     # Standard cells, with the registers by owner
+    islands = {}
     for name, master, x, y, orientation in components:
         if master == macro_master or re.match(r"(FILLER|DECAP|TAPCELL)", master):
             continue
+        box = placed(master, x, y, orientation) * db.Box(0, 0, *sizes[master])
+        island = re.match(r"spare_(\d+)_", name)
+        if island:
+            islands[island.group(1)] = islands.get(island.group(1), db.Box()) + box
+            continue
         owner = next((key for key, (prefixes, colour) in owners.items()
                       if name.startswith(tuple(prefixes.split()))), "cell")
-        shapes[owner].insert(placed(master, x, y, orientation) * db.Box(0, 0, *sizes[master]))
+        shapes[owner].insert(box)
+
+    # Spare islands, each drawn 1 um larger than its cells so that it shows at this scale
+    for box in islands.values():
+        shapes["spare islands"].insert(box.enlarged(1 * um, 1 * um))
 
     # Lattice macros, with the pin edge and clock corner in each orientation
     for lane, bank, trans in macros:
@@ -270,7 +281,8 @@ if png_file:
     rows = [
         [(name, name) for name in owners] + [("cell", "other cells")],
         [(group, f"{group} ({len(spans.get(group, []))})") for group in ports],
-        [("strap", "M9 supply straps"), ("macro pins", "macro pin edge"), ("clocks", "macro clock pin")],
+        [("strap", "M9 supply straps"), ("macro pins", "macro pin edge"), ("clocks", "macro clock pin"),
+         ("spare islands", f"spare islands ({len(islands)})")],
     ]
     row = die.bottom - 13 * um
     for entries in rows:

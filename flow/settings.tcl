@@ -54,6 +54,33 @@ set grt_setup_failing_only 0
 # SCAN
 set scan_chains 16
 
+# SPARE CELLS
+# Islands for metal-only changes, placed after the chains are stitched. The flops are plain
+# flops and stay off the chains.
+set spare_pitch 21.0                          ;# um between islands
+set spare_margin 1.0                          ;# um kept from the ends of a row span
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_island {
+  dff0 DFFHQNx1_ASAP7_75t_L
+  dff1 DFFHQNx1_ASAP7_75t_L
+  icg ICGx1_ASAP7_75t_L
+  inv1a INVx1_ASAP7_75t_L
+  inv1b INVx1_ASAP7_75t_L
+  inv3a INVx3_ASAP7_75t_L
+  inv3b INVx3_ASAP7_75t_L
+  buf2a BUFx2_ASAP7_75t_L
+  buf2b BUFx2_ASAP7_75t_L
+  buf4a BUFx4_ASAP7_75t_L
+  buf4b BUFx4_ASAP7_75t_L
+  nand2 NAND2xp5_ASAP7_75t_L
+  nand3 NAND3xp33_ASAP7_75t_L
+  nor2 NOR2xp33_ASAP7_75t_L
+  nor3 NOR3xp33_ASAP7_75t_L
+  aoi21 AOI21xp5_ASAP7_75t_L
+  oai21 OAI21xp5_ASAP7_75t_L
+  xor2 XOR2xp5_ASAP7_75t_L
+}
+
 # POWER GRID
 set rail_pitch 0.54
 set strap_width 0.12                          ;# M5

@@ -249,10 +249,24 @@ proc chain_loads {net {parity 0} {depth 0}} {
   return $loads
 }
 
-set scan_flops {}
-foreach inst $cells {
-  if {[string match SDF* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+# Every flop but the listed spares is a scan flop. The spares are plain flops placed after the
+# stitch with their clocks tied, so they are on no chain by design.
+if {[catch {spare_flops $block} spares]} {
+  result 0 $spares
+  set spares {}
 }
+set scan_flops {}
+set plain_flops {}
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[string match SDF* [$master getName]]} {
+    dict set scan_flops [$inst getName] 0
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![dict exists $spares [$inst getName]]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+result [expr {![llength $plain_flops]}] "[llength $plain_flops] flops that are neither scan flops nor listed spares\
+  [lrange $plain_flops 0 4], [dict size $spares] spare flops left out"
 set core_chains [constraint_scan_split]
 set lengths [dict create clk {} ring_clk {}]
 set chain_faults {}

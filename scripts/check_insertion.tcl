@@ -62,6 +62,9 @@ if {$routed} {
 # SINKS
 # The insertion delay is the latest rising arrival at a flop or macro clock pin, with the late
 # derate. Every flop and macro must be clocked, so a sink that lost its clock cannot drop out unseen.
+# The spare flops are left out, because their clocks stay tied low until a metal-only change
+# takes one, and each must still be a listed spare with its clock tied.
+if {[catch {spare_flops $block} spares]} { result 0 $spares }
 set sinks [all_registers -clock clk -clock_pins]
 set clocked [expr {[llength $sinks] + [llength [all_registers -clock ring_clk -clock_pins]]}]
 set sequential 0
@@ -73,11 +76,11 @@ foreach inst [$block getInsts] {
     dict set macro_pins "[string map {\\ {}} [$inst getName]]/clk" 0
     incr sequential
   } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-    incr sequential
+    if {![dict exists $spares [$inst getName]]} { incr sequential }
   }
 }
 if {$clocked != $sequential} {
-  result 0 "$clocked clock pins are clocked, of $sequential flops and macros"
+  result 0 "$clocked clock pins are clocked, of $sequential flops and macros ([dict size $spares] spare flops left out)"
 }
 
 set worst 0.0
@@ -100,5 +103,6 @@ if {$macros_on_clk != $macros} { result 0 "$macros_on_clk of $macros macro clock
 
 set limit_ps 350.0
 result [expr {$worst <= $limit_ps}] [format "latest clk arrival %.1f ps at %s, limit %.0f ps, mean %.1f ps over %d flops\
-  and %d macros, at SS with the late derate, %s, %d buffers and inverters ahead of the clock gates" $worst $worst_pin \
-  $limit_ps [expr {$sum / [llength $sinks]}] [expr {[llength $sinks] - $macros}] $macros $parasitics $tree_cells]
+  and %d macros (%d spare flops left out), at SS with the late derate, %s, %d buffers and inverters ahead of the clock\
+  gates" $worst $worst_pin $limit_ps [expr {$sum / [llength $sinks]}] [expr {[llength $sinks] - $macros}] $macros \
+  [dict size $spares] $parasitics $tree_cells]
