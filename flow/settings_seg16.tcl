@@ -11,8 +11,5 @@ set core_sites 6616
 set core_rows 882
 
 # POWER GRID
-# Twice the base's M5 straps and M9 sets. The flow's own drop at the default activity lies in
-# the M5 straps and their stacks to M8, not in the mesh (doc/plan.rst, section Derivative:
-# power grid, and runs/seg16-3.rst).
-set strap_sets_per_pair 40
+# Twice the base's M9 sets over the larger core. The M5 straps follow the base's rule.
 set mesh_sets_per_pair 8
