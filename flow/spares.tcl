@@ -22,7 +22,7 @@ foreach cell $island_cells {
   set master [lindex $cell 1]
   set island_width [expr {$island_width + [$master getWidth]}]
   foreach term [$master getMTerms] {
-    if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} { incr inputs }
+    if {[$term getSigType] in {SIGNAL CLOCK} && [$term getIoType] eq "INPUT"} { incr inputs }
   }
 }
 set island_width [expr {$island_width / 2}]
@@ -116,7 +116,7 @@ foreach place $places {
     if {$inst eq ""} {
       set inst [odb::dbInst_create $block $master ${name}_$kind]
       foreach term [$master getMTerms] {
-        if {[$term getSigType] ne "SIGNAL" || [$term getIoType] ne "INPUT"} continue
+        if {[$term getSigType] ni {SIGNAL CLOCK} || [$term getIoType] ne "INPUT"} continue
         set tie [lindex $ties [expr {$pins < ($inputs + 1) / 2 ? 0 : 1}]]
         [$inst findITerm [$term getName]] connect [lindex $tie 1]
         incr pins
