@@ -144,8 +144,11 @@ final: eco
 	  -rd gds_file=$(FLOW_DIR)/final.gds)
 	@grep '^merge_gds' $(LOGS)/gds.log
 
+# The drop is also read fed from the level's bump plan (scripts/bump_plan.py), as sign-off feeds it.
+BUMP_PLAN := flow/bumps_$(TOP)_VDD.csv flow/bumps_$(TOP)_VSS.csv
+
 ir: final
-	$(call stage,ir,$(FLOW_DIR)/final.def flow/ir_drop.tcl $(FLOW_COMMON),$(PNR_RUN) flow/ir_drop.tcl)
+	$(call stage,ir,$(FLOW_DIR)/final.def flow/ir_drop.tcl $(BUMP_PLAN) $(FLOW_COMMON),$(PNR_RUN) flow/ir_drop.tcl)
 	@grep '^ir:' $(LOGS)/ir.log
 
 # Each corner's Liberty view is written in a session that reads that corner alone.
