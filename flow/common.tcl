@@ -69,10 +69,22 @@ proc save_stage {name} {
   write_def [file join $::build_dir $name.def]
 }
 
+# Clock pins (CLK) or gated clock pins (GCLK) of the clock gates
+proc clock_gate_pins {name} {
+  get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == $name"
+}
+
+# Before the tree, a gate's clock pin is timed clock_gate_lead early. The gated clock pin is set
+# back to 0, because a pin's latency would otherwise carry on to the registers behind the gate.
 proc timing_setup {} {
   read_sdc $::env(FLOW_SDC)
   source [file join $::tech_dir rc.tcl]
   set_dont_use $::layout_dont_use
+  set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  if {$::clock_gate_lead > 0 && !$tree_built} {
+    set_clock_latency [expr {-$::clock_gate_lead}] [clock_gate_pins CLK]
+    set_clock_latency 0 [clock_gate_pins GCLK]
+  }
 }
 
 proc report_stage {stage {label ""}} {

@@ -20,6 +20,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macros] macro clock pins taken off the tree"
 
+# CLOCK GATE LEADS OFF
+# The tree builder balances the gates against their registers itself, and the timing after it
+# must see the gates' real arrival, so the leads of the pre-tree timing go first.
+if {$clock_gate_lead > 0} {
+  unset_clock_latency [clock_gate_pins CLK]
+  unset_clock_latency [clock_gate_pins GCLK]
+}
+
 # CLOCK TREES
 clock_tree_synthesis -buf_list [concat $clock_buffers $clock_inverters]
 set_propagated_clock [all_clocks]

@@ -28,6 +28,10 @@ set macro_clock_delay 30                      ;# ps, first estimate of the buffe
 set macro_clock_reach 80                      ;# um from the macro's buffer to the tree net
 set macro_clock_wire 0.2                      ;# ps per um from the tree net to the buffer
 set macro_clock_rounds 4
+# The tree builder hangs each clock gate above the subtree that it drives, so the gate's clock
+# pin leads its registers. Until the tree is built the gates' clock pins are timed this far
+# early, and 0 leaves them ideal with the registers.
+set clock_gate_lead 0                         ;# ps
 
 # ROUTING
 set signal_layers M2-M7

@@ -10,6 +10,11 @@
 set core_sites 6616
 set core_rows 882
 
+# CLOCK TREE
+# The mean lead of the 187 clk gates over the mean register arrival on seg16-4, at SS with the
+# derates and extracted wires, was 88.7 ps (runs/clock-gate-trace.rst).
+set clock_gate_lead 89                        ;# ps
+
 # POWER GRID
 # Twice the base's M9 sets over the larger core. The M5 straps follow the base's rule.
 set mesh_sets_per_pair 8
