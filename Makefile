@@ -336,6 +336,23 @@ GRID_COUNTS := 22 24 26 28
 grid-trials: ir
 	scripts/grid_trials.sh $(FINAL_DB) $(FLOW_DIR)/ir_tt.spef $(CHECKS_DIR)/grid_trials '$(GRID_COUNTS)' $(PNR_RUN)
 
+# Further draws of the sign-off's DRC windows on the level's GDS, each with its own seed and
+# folder, DRC_PARALLEL at a time. A whole sign-off run draws seed 1. The windows' GDS copies go
+# after each draw, since the report keeps the verdict and every marker.
+DRC_SEEDS := 2 3 4 5 6 7 8 9 10 11
+DRC_JOBS := 3
+DRC_PARALLEL := 2
+
+.PHONY: drc-draws
+drc-draws: final
+	@mkdir -p $(BUILD)/signoff
+	@sha256sum $(FLOW_DIR)/final.gds
+	@echo $(DRC_SEEDS) | tr ' ' '\n' | xargs -P $(DRC_PARALLEL) -I{} sh -c '\
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --only drc --seed {} -j $(DRC_JOBS) --out $(BUILD)/signoff/drc-{} \
+	    > $(BUILD)/signoff/drc-{}.log 2>&1; \
+	  rm -f $(BUILD)/signoff/drc-{}/drc/window*.gds; \
+	  echo "drc draw {}: $$(grep -E "^(PASS|FAIL) +drc" $(BUILD)/signoff/drc-{}.log || echo "no result ($(BUILD)/signoff/drc-{}.log)")"'
+
 # Figures of doc/integration.rst, in both modes at SS, TT and FF
 integration-figures: final
 	@rm -rf $(CHECKS_DIR)/integration
