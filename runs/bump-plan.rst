@@ -1,0 +1,152 @@
+Bump plan: both drop analyses fed from the chip's bumps
+=======================================================
+
+The chip feeds each block from 70 um bumps on a 140 um grid, and one bump in three carries each supply net. Until
+now neither drop analysis modelled that. Sign-off held every M9 strap at the supply along its whole length, and the
+flow's drop stage did the same, as shown below. Each level now has a bump plan, written by ``scripts/bump_plan.py``
+from the die and the M9 supply pins of the level's final DEF. Sign-off reads its points from
+``signoff/<top>.bumps.toml``, which each configuration takes as a second include. The flow's stage still judges the
+block's own grid fed at its M9 pins, on which the M5 strap count is chosen (runs/grid-count.rst), and then reads the
+drop again fed from the same points, ``flow/bumps_<top>_VDD.csv`` and ``flow/bumps_<top>_VSS.csv``, for the record::
+
+    python3 scripts/bump_plan.py build/flow/final.def route-8
+    python3 scripts/bump_plan.py build/seg16/flow/final.def seg16-4
+
+The plan
+--------
+
+- Bump centres lie at 70 um plus a multiple of 140 um from the die's south-west corner, in x and in y. A bump is kept
+  while its centre lies on the die, and its square is cut at the die's edge.
+- A bump at column c and row r feeds VDD where c + r is a multiple of 3, VSS where it is one more, and neither net
+  otherwise.
+- A strap is fed where the bump covers any part of its width. Its feed points lie on the strap's centre line, evenly
+  spaced from edge to edge of the bump and at most 2 um apart. The flow gives the router each point as a 0.1 um
+  square.
+
+The plan reads nothing below M9, so a change of the M5 straps leaves it as it is. We did not rerun the generator on
+such a layout.
+
+========== ============ =============== ====== ======== ============
+Level      Bump (c, r)  Centre (um)     Net    Straps   Points
+========== ============ =============== ====== ======== ============
+base       (0, 0)       70, 70          VDD    6        216
+base       (1, 0)       210, 70         VSS    7        252
+base       (0, 1)       70, 210         VSS    6        156
+base       (1, 1)       210, 210        none
+derivative (0, 0)       70, 70          VDD    13       468
+derivative (1, 0)       210, 70         VSS    13       468
+derivative (2, 0)       350, 70         none
+derivative (0, 1)       70, 210         VSS    13       442
+derivative (1, 1)       210, 210        none
+derivative (2, 1)       350, 210        VDD    7        238
+========== ============ =============== ====== ======== ============
+
+The base's die is 337.878 x 225.990 um (route-8) and the derivative's 359.424 x 240.300 um (seg16-4). The bumps of
+row 1 reach past the north edge, and the derivative's column 2 past the east edge.
+
+How the router's model was matched
+----------------------------------
+
+All runs below were made on copies of the released final databases, with ``flow/ir_drop.tcl``'s extraction, macro
+power and activity. The trials also wrote each net's network as a SPICE deck (``write_pg_spice``), so that every
+source node could be read.
+
+- The flow's stage, as released, never used the bump model. The supply nets have block pins, the M9 straps, and the
+  router fed every M9 node of them, 4,698 on VDD and 4,860 on VSS on the base. ``-source_type BUMPS``, ``FULL`` and
+  ``STRAPS``, and other bump sizes, pitches and intervals, all gave the same figures (1.92% and 2.02% on route-8), and
+  the decks that we read listed the same sources. The flow's figures until now therefore came from an all-strap feed,
+  as sign-off's did.
+- With the pins removed from a scratch copy, the router took its bump model. Its sources at the default settings, and
+  at pitches of 50 um with intervals of 1, 2 and 3, gave the rules of the plan for the grid, the cut at the die and
+  the straps under a bump. The router fed both nets from the same bumps, those where c + r is a multiple of the
+  interval, which makes one bump on the base, at (70, 70), and two on the derivative, at (70, 70) and (350, 210).
+- That model, given back as 70 um squares by ``-vsrc`` on the database with its pins, listed the same source nodes and
+  gave every pin's voltage within 1 uV of the pinless run, on both levels.
+- A bump carries one net, so the plan keeps the router's VDD bumps and puts VSS on the next third. The plan's VDD
+  therefore equals the router's model exactly, and its VSS differs.
+- The plan's points read within 0.01 percentage points of the plan's bumps given as 70 um squares (base 26.46% and
+  9.70% against 26.45% and 9.69%; derivative 12.32% and 6.88% against 12.32% and 6.87%).
+
+Results
+-------
+
+Flow figures are from ``flow/ir_drop.tcl`` at TT with the timer's default activity. Sign-off figures are from
+``signoff run signoff/<level>.toml --only power,ir -j 4`` on the released layouts, with the files of this plan's
+commits, and the all-strap rows from the release records.
+
+Base, route-8:
+
+============================================ ============ ============ ==========
+Analysis and feed                            VDD          VSS          Power
+============================================ ============ ============ ==========
+flow, M9 pins as released                    1.92%        2.02%        266 mW
+flow, router's bump model without pins       26.45%       26.72%       266 mW
+flow, bump plan                              26.46%       9.70%        266 mW
+sign-off, all M9 straps (signoff-6)          0.44%        0.43%        100.8 mW
+sign-off, bump plan                          18.48%       6.36%        100.8 mW
+============================================ ============ ============ ==========
+
+Derivative, seg16-4:
+
+============================================ ============ ============ ==========
+Analysis and feed                            VDD          VSS          Power
+============================================ ============ ============ ==========
+flow, M9 pins as released                    1.14%        1.25%        279 mW
+flow, router's bump model without pins       12.32%       12.23%       279 mW
+flow, bump plan                              12.32%       6.88%        279 mW
+sign-off, all M9 straps (signoff-7)          0.43%        0.43%        99.0 mW
+sign-off, bump plan                          6.76%        5.95%        99.0 mW
+============================================ ============ ============ ==========
+
+The flow's stage with the plan::
+
+    ir: VDD worst drop 185.0 mV, 26.46% against 2.0%      (base)
+    ir: VSS worst drop 67.9 mV, 9.70% against 2.0%
+    ir: VDD worst drop 86.3 mV, 12.32% against 2.0%       (derivative)
+    ir: VSS worst drop 48.2 mV, 6.88% against 2.0%
+
+Sign-off with the plan, base and then derivative::
+
+    FAIL  ir           0 of 2 items passed, 764 s
+            fail drop/VDD: 18.477 % (at most 2), 129 mV at u_lane0.u_lut.g_bank[7].u_bank.u_ram (328.418, 183)
+            fail drop/VSS: 6.3576 % (at most 2), 44.5 mV at u_lane0.u_lut.g_bank[7].u_bank.u_ram (328.418, 183)
+            note: static, with ideal supplies: VDD at the 216 points of power.sources; VSS at the 408 points of power.sources
+    FAIL  ir           0 of 2 items passed, 994 s
+            fail drop/VDD: 6.7619 % (at most 2), 47.3 mV at u_core.u_lane1.u_lut.g_bank[6].u_bank.u_ram (322.262, 43.008)
+            fail drop/VSS: 5.9503 % (at most 2), 41.7 mV at u_core.u_lane0.u_lut.g_bank[7].u_bank.u_ram (349.964, 197.304)
+
+The power group passed on both levels at the released figures (100.79 and 99.00 mW).
+
+Cause
+-----
+
+Fed from the chip's bumps, both levels fail the 2% limit on both rails, in sign-off and in the flow's second
+reading. The base has a
+single VDD bump, in its south-west corner, while the lattice macros, which take 79.8 mW of the workload's 100.8 mW,
+fill the east 180 um of the die. Their current travels about 260 um east and 110 um north through the M8 and M9 mesh,
+and the worst drop lies at the far macro of the north row. The derivative's second VDD bump stands over the east end
+of the north row, which brings its VDD drop to about a third of the base's. Its VSS bumps stand at (210, 70) and
+(70, 210) um, the first over the west end of the south row, and its worst VSS drop lies at the macro under that VDD
+bump. The grids were not
+changed here, so neither level passes sign-off's ``ir`` check with these configurations, and the miss stands in
+signoff/pending for both levels. The earlier SIGNOFF PASS of each level holds for the all-strap feed only.
+
+Not checked
+-----------
+
+- Where the chip puts each of its 16 copies on its bump grid is not known here. The plan takes the router's
+  registration, from the die's south-west corner, and another offset gives other bumps and other figures.
+- Which third carries VSS is the plan's choice. The other third, where c + r is two more than a multiple of 3, was not
+  run.
+- The bumps' own resistance and the chip's grid above M9 are not modelled. Both analyses take the feed points as ideal
+  supplies.
+- Only sign-off's power and ir groups ran on the released layouts, one level at a time. The all-strap sign-off figures
+  were not rerun and are taken from runs/signoff-6.rst and runs/signoff-7.rst.
+- Sign-off takes feed points only, so it was not compared with bumps given as squares. The router's comparison of
+  points against squares stands in for it.
+- Current density was not judged.
+- The generator stops on a die of 120 x 120 um, a copy of route-8's DEF with its die cut down, because no bump of the
+  grid then feeds VSS (``bump_plan: no bump of the grid over the die feeds VSS``, exit 1). The flow's stage stops when
+  the level has no plan file.
+- The flow's stage with the plan as shown above ran as the stage's only reading on copies of the released databases.
+  The stage as committed judges the pin-fed figures and prints the plan's beside them.
