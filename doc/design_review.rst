@@ -170,3 +170,42 @@ and its effect on release 1.0. Each changed the plan as shown and has a run that
      - bench ``test=seg8load`` on the derivative (8-segment tables padded to 16, matched beat for beat to the base's
        model), ``test=ring`` (ID and CONFIG at each level) and the model's tests of the padding
 
+
+Review of the respin
+--------------------
+
+Cases RS-1 and RS-2 concern release 1.2, which lays out both levels again with spare cells, one M5 strap rule and
+layer capacitance fitted over all nets (doc/plan.rst, section Respin: spare cells, grid and wire RC).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - About 270 spare flops on the base and 300 on the derivative, each with its clock tied, fail the insertion check,
+       which counts every flop and macro and wants each clocked by ``clk`` or ``ring_clk``. As scan flops they stop
+       the stitch if placed before it, or fail the scan check as flops on no chain if placed after it.
+     - high
+     - The spare flops are plain flops placed after the stitch, and the scan rule covers the functional flops. The
+       spares stage writes the spare list, and the scan check, the insertion check and the routed netlist's proof
+       leave out exactly the flops on it. A listed flop must still be a plain flop with clock and data tied low.
+     - own checks ``clock_insertion`` and ``route_equivalence`` and ``make check-floorplan`` pass with the spares in;
+       with the spares in, ``make check-floorplan-unchained`` (CI, a functional flop off its chain) and the bad
+       inputs ``unclocked_flop`` and ``unclocked_flop_netlist`` of ``make own-check-faults`` (a functional flop's
+       clock tied in the database and in the netlist) fail. The first layouts with spares, whose spare clock pins the
+       stage had left open, failed the insertion and scan checks (runs/route-11.rst)
+   * - RS-2
+     - A strap count chosen by the drop alone misses the other flow results: the only 30-set layout of the derivative
+       failed the stage margins by 107.7 ps at lane 1's normalizer input clock gate enable, untraced.
+     - medium
+     - The endpoint was traced to the gates' lead: the tree builder hangs each clock gate above the subtree it drives,
+       about 89 ps ahead of its registers, which the ideal clocks before the tree do not see. The derivative times its
+       gates' clock pins that much early until the tree is built. The count is chosen on complete layouts of both
+       levels on which every flow result and own check passes.
+     - runs/clock-gate-trace.rst (the endpoint before and after the mend); runs/grid-count.rst (in-place trials at 22
+       to 30 sets, and both levels' complete layouts at 25 sets with drop, stage margins and RC correlation)

@@ -443,6 +443,97 @@ and lose it later, such as the ring's lattice read data, which falls from +466.7
 placement to +70.0 ps routed (runs/seg16-2.rst). The derivative keeps the base's repair and margins, which passed on
 seg16-1 (most optimistic +18.8 ps at route, within 20).
 
+Respin: spare cells, grid and wire RC
+-------------------------------------
+
+Release 1.2 lays out both levels again with spare cells, one M5 strap rule and layer capacitance fitted over all nets.
+The RTL, outlines, pin plans, clocks, budgets and modes of both levels are those of releases 1.0 and 1.1, which stay
+buildable from their commits.
+
+Spare cells
+~~~~~~~~~~~
+
+A chip that places 16 copies of the block is mended after tape-out by metal-only changes, so each level carries islands
+of spare cells over its standard-cell area: the front end, the band between the macro rows and the macro channels,
+never over a macro. An island holds 20 cells:
+
+====================== ======= ==================================================================
+Cells                  Count   Use
+====================== ======= ==================================================================
+``DFFHQNx1``           2       plain flops, clock and data tied low, on no scan chain
+``ICGx1``              1       clock gate, clock, enable and test enable tied low
+``INVx1``, ``INVx3``   2 each  inverters of two strengths
+``BUFx2``, ``BUFx4``   2 each  buffers of two strengths
+``NAND2xp5``,          1 each  two- and three-input gates
+``NAND3xp33``,
+``NOR2xp33``,
+``NOR3xp33``,
+``AOI21xp5``,
+``OAI21xp5``,
+``XOR2xp5``
+``TIELOx1``            2       each ties about half of the island's 36 inputs low
+====================== ======= ==================================================================
+
+The islands lie on a 21 um pitch: a band of islands every 21 um up the core, and along each band one island every 21
+um of row, at least one in each span wide enough, so that every macro channel gets its own. The base holds 136
+islands (272 spare flops, 280 um2) and the derivative 147 (294 spare flops, 302 um2), about 1.6% and 1.4% of their
+routed cell area. The flow places them after the scan chains are stitched and before the clock tree
+(flow/spares.tcl), so that the spare flops are on no chain and no tree reaches them. The gates and tie cells are
+dont_touch. The flops are not, since the tree builder stops on a dont_touch flop. Their outputs are left open.
+
+The rule that every flop is a scan flop in the 16 chains covers the functional flops. The spares stage writes the
+spare list, and the three checks that count flops leave out exactly the flops on it: the scan check, the insertion
+delay check and the routed netlist's equivalence proof. Each listed flop must still be a plain flop with its clock
+and data tied low, so the list cannot hide a functional flop. The hand-off carries the list with each spare's cell,
+place and island (doc/integration.rst, section Spare cells).
+
+Power grid
+~~~~~~~~~~
+
+Both levels take one M5 strap rule: the smallest count of strap sets a macro pair period that keeps the flow's own
+drop stage at the timer's default activity within 1.8% on both rails of both levels. The M8 and M9 mesh of each level
+is unchanged (4 M9 sets a pair period on the base, 8 on the derivative). The drop lies in the rails and the M5
+straps and their stacks to M8 (section Derivative: 16 segments, Power grid), so the count was read with the grid
+rebuilt in place on the first respin layouts, route-9 and seg16-5 at 30 sets (``make grid-trials``,
+runs/grid-count.rst):
+
+======= ================ ================ ================ ================
+M5 sets Base VDD         Base VSS         Derivative VDD   Derivative VSS
+======= ================ ================ ================ ================
+22      1.84%            1.95%            1.70%            1.93%
+24      1.65%            1.82%            1.56%            1.79%
+25      1.66%            1.75%            1.54%            1.71%
+26      1.62%            1.70%            1.63%            1.66%
+28      1.52%            1.62%            1.44%            1.59%
+30      1.39%            1.50%            1.37%            1.44%
+======= ================ ================ ================ ================
+
+24 sets leave the base's VSS at 1.82%, so both levels take 25 sets, a pitch of 1.806 um on both, since their macro
+pair periods are equal. On the complete layouts at 25 sets, route-11 and seg16-7, the stage read 1.67% and 1.76% on the
+base and 1.54% and 1.42% on the derivative, with every other flow result and own check passing. M5's use by the
+straps and by signal wire on the final layouts is given in runs/grid-count.rst.
+
+The stage feeds each rail at the block's supply pins, its M9 straps, since the router feeds a net at its pins whatever
+source model is set. Sign-off feeds each rail from the bump plan of the level instead: 70 um bumps on a 140 um grid
+from the die's south-west corner, one third of them on VDD and one third on VSS (scripts/bump_plan.py,
+runs/bump-plan.rst). Fed so, the base's single VDD bump in the south-west corner supplies the lattice at the east end
+over the M8 and M9 mesh alone, and the drop is far over 2% on both levels.
+
+Wire RC
+~~~~~~~
+
+The layer capacitance of both levels is one table, fitted over every signal net of the first respin layouts, route-9
+and seg16-5: each net's extracted wire capacitance against its routed length on each layer and its via count, each net
+weighted by the inverse of its length (scripts/layer_rc_fit.py, tech/rc_fit/). The vias carry 7.4 aF each, which the
+estimate does not price, so the table holds the layers' values alone, 2.7% and 5.7% under the two layouts' extraction.
+The global-route trees are 3 to 4% longer than the routed wire, which brings the estimate back to within 1% of
+extraction (runs/rc-fit.rst). The values of releases 1.0 and 1.1 came from the nets that run mostly on one layer, which
+read the longer nets about 7% light.
+
+The stage margin table was checked again with these values. The base's synthesis and floorplan rows rose to 225 ps,
+and every other row held (tech/README.rst, section Stage margins). The base takes the derivative's hold margins after
+the tree (16, 14 and 12 ps), so that hold at FF keeps the 4 to 6 ps that flat chip timing can take.
+
 Verification
 ------------
 
