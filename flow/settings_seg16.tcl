@@ -11,8 +11,9 @@ set core_sites 6616
 set core_rows 882
 
 # CLOCK TREE
-# The mean lead of the 187 clk gates over the mean register arrival on seg16-4, at SS with the
-# derates and extracted wires, was 88.7 ps (runs/clock-gate-trace.rst).
+# The mean lead of seg16-4's clock gates over the mean register arrival, at SS with the derates and
+# extracted wires: 88.7 ps over 187 gates, one of them on ring_clk, and 88.2 ps over the 186 clk
+# gates alone (runs/clock-gate-trace.rst).
 set clock_gate_lead 89                        ;# ps
 
 # POWER GRID
