@@ -35,6 +35,17 @@ seg16-d55s30 (correlation-5.rst)    66721d2+   GDS          +27.4       0       
 signoff-6 (signoff-6.rst)           66721d2    sign-off     +43.6       0          +7.8       n/a      0     n/a         n/a
 signoff-7 (signoff-7.rst)           9659d61    sign-off     +38.4       0          +14.4      n/a      0     n/a         n/a
 release-2 (release-1.1.rst)         4ab6472    sign-off     +38.4       0          +14.4      n/a      0     n/a         n/a
+seg16-g55s30 (clock-gate-trace.rst) 176deda+   GDS          +21.3       0          +14.8      0        0     not kept    171,888
+seg16-g62s40 (clock-gate-trace.rst) 176deda+   GDS          +17.7       0          +14.9      0        0     not kept    171,396
+seg16-g62s30 (clock-gate-trace.rst) 176deda+   GDS          +24.9       0          +14.8      0        0     not kept    171,541
+route-9 (route-11.rst)              220e61e+   GDS          +22.7       0          +12.4      0        0     40,230      136,869
+seg16-5 (route-11.rst)              220e61e+   GDS          +22.3       0          +15.0      0        0     44,909      170,658
+route-10 (route-11.rst)             8f33fd6    GDS          +47.2       0          +14.5      0        0     40,718      141,219
+seg16-6 (route-11.rst)              8f33fd6    GDS          +25.2       0          +14.8      0        0     45,192      173,246
+route-11 (route-11.rst)             c383723    GDS, views   +46.9       0          +12.3      0        0     40,377      137,217
+seg16-7 (route-11.rst)              c383723    GDS          +32.0       0          +14.7      0        0     45,226      173,379
+seg16-8 (route-11.rst)              176deda    GDS, views   +39.3       0          +12.3      0        0     44,896      169,174
+signoff-8 (signoff-8.rst)           db1a7f6    sign-off     +57.5       0          +12.3      n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
@@ -48,3 +59,10 @@ The seg16 rows are the derivative, ``color_corrector_seg16``. seg16-4 was first 
 from an empty folder on 66721d2 with the same figures at every stage; its area and instances are the rebuild's.
 seg16-d55 and seg16-d55s30 are scratch layouts of 66721d2 with other settings (placement density 0.55, and 30 M5
 strap sets), not kept. signoff-6 is the base's sign-off on route-8's layout rebuilt from an empty folder.
+
+Release 1.2's layouts start at route-9 and seg16-5. Their commits carry spares from route-10 and seg16-6 on, 25 M5
+strap sets and the layer values fitted over all nets (rc-fit.rst). route-9 and seg16-5 ran on 220e61e with 30 sets
+and the base's raised hold margins as local changes. The seg16-g rows are scratch layouts of the derivative with its
+clock gate lead at 88 ps, at other densities and strap counts, not kept. signoff-8 is the base's sign-off on route-11's
+layout rebuilt from an empty folder, and the base's sign-off rows from signoff-8 on judge the drop fed from the bump
+plan (bump-plan.rst).
