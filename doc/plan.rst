@@ -316,10 +316,10 @@ route, ECO   OpenRCX extraction with the kit's rules             10 ps
 ============ =================================================== ==============
 
 Both estimates price wire by the layer RC of the technology setup (tech/README.rst). The resistance of each layer is
-the extraction rules' value, and the capacitance of M2 to M7 is measured on a routed layout of this block: the
-extracted capacitance per routed um of the nets that run mostly on one layer (run route-6, tech/layer_capacitance.tsv).
-The rules' own values take a wire between full planes with close neighbours, which overstates the sparse upper layers
-by up to 42%.
+the extraction rules' value, and the capacitance of M2 to M7 is fitted over every signal net of routed layouts of both
+levels, each net's extracted capacitance against its routed length by layer and its vias (runs route-9 and seg16-5,
+tech/layer_capacitance.tsv, section Respin). The rules' own values take a wire between full planes with close
+neighbours, which overstates the sparse upper layers by up to 42%.
 
 The global-route estimate is the pre-route estimate that the RC correlation judges, because it is the last one that a
 repair works on before detailed routing, and because only it knows each net's layers. The nets of the critical adder
@@ -429,10 +429,11 @@ seg16-4    279 mW          1.14%      1.25%      40, 8; the final layout
 Timing and margins
 ~~~~~~~~~~~~~~~~~~
 
-Clocks, port budgets, uncertainty, OCV, the SLVT limit, the setup margins of every stage and the measured layer RC
-are the base's. The hold margins of the last stages are higher (tech/stage_margins_seg16.tsv: 16 ps after the clock
-tree, 14 ps at global route, 12 ps at route and ECO, against 10, 8 and 5), so that hold at FF keeps the 4 to 6 ps that
-flat chip timing can take from a block's hold (doc/integration.rst).
+Clocks, port budgets, uncertainty, OCV, the SLVT limit, the setup margins of the stages from placement on and the
+measured layer RC are the base's. The hold margins of the last stages were raised first on the derivative
+(tech/stage_margins_seg16.tsv: 16 ps after the clock tree, 14 ps at global route, 12 ps at route and ECO, against the
+base's 10, 8 and 5 of release 1.0), so that hold at FF keeps the 4 to 6 ps that flat chip timing can take from a
+block's hold (doc/integration.rst). The base takes the same from release 1.2 on.
 
 The global-route stage's setup repair sizes every cell for slack and area, and gives slack back on paths that met,
 which the placement and clock tree margins cover (section Wire estimates and stage margins). On the derivative it was
