@@ -131,6 +131,47 @@ bump. The grids were not
 changed here, so neither level passes sign-off's ``ir`` check with these configurations, and the miss stands in
 signoff/pending for both levels. The earlier SIGNOFF PASS of each level holds for the all-strap feed only.
 
+The respin's layouts
+--------------------
+
+signoff-8 judged route-11 fed from the plan, and both levels' flow stage reads it beside the pin-fed figure:
+
+=============================== ============ ============ ============ ============
+Analysis and feed               route-11 VDD route-11 VSS seg16-8 VDD  seg16-8 VSS
+=============================== ============ ============ ============ ============
+flow, M9 pins (judged)          1.67%        1.76%        1.53%        1.52%
+flow, bump plan                 25.78%       9.65%        12.94%       6.91%
+sign-off, M9 pins               0.44%        0.43%        0.43%        0.43%
+sign-off, bump plan             18.30%       6.24%        6.92%        6.16%
+=============================== ============ ============ ============ ============
+
+The sign-off rows on the M9 pins ran ``--only power,ir`` on the sign-off builds with the configuration's second
+include taken out.
+
+Attempts
+--------
+
+The drop lies in the M8 and M9 mesh between the bumps and the lattice, so the attempts widen that mesh, with the grid
+built again in place on the final layouts by the flow's own grid script and a plan written for the new straps
+(``scripts/bump_plan.py`` on the changed DEF), then ``signoff run --only power,ir -j 2``. M8 and M9 carry no signals,
+so no wire moved. The deck allows M8 and M9 straps of at most 2 um, at least 1 um apart:
+
+================================================ ============ ============
+Mesh                                             VDD          VSS
+================================================ ============ ============
+route-11 as built (M9 4 sets a period, 1.6 um)   18.30%       6.24%
+route-11, M9 at 8 sets (the derivative's mesh)   16.02%       4.80%
+route-11, M9 at 8 sets and M8 and M9 1.8 um      13.80%       4.29%
+seg16-8 as built (M9 8 sets, 1.6 um)             6.92%        6.16%
+seg16-8, M8 and M9 1.8 um                        5.02%        5.48%
+================================================ ============ ============
+
+The 1.8 um straps with 1 um between them fill each pitch that the deck leaves: a set of two straps on the M9 pitch of
+5.643 um and the M8 pitch of 5.6 um. No mesh within the rules brings either level near 2%. On the base a single VDD
+bump feeds the whole die from its south-west corner, and even a mesh that covers two thirds of M8 and M9 with metal
+leaves over 13% on VDD. The drop stays open on both levels in signoff/pending. It needs a feed of the chip's: bumps
+over the lattice on both rails, or a grid above M9 that lands on the block's straps across the die.
+
 Not checked
 -----------
 
