@@ -46,6 +46,7 @@ route-11 (route-11.rst)             c383723    GDS, views   +46.9       0       
 seg16-7 (route-11.rst)              c383723    GDS          +32.0       0          +14.7      0        0     45,226      173,379
 seg16-8 (route-11.rst)              176deda    GDS, views   +39.3       0          +12.3      0        0     44,896      169,174
 signoff-8 (signoff-8.rst)           db1a7f6    sign-off     +57.5       0          +12.3      n/a      0     n/a         n/a
+signoff-9 (signoff-9.rst)           db1a7f6    sign-off     +49.7       0          +11.9      n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
@@ -64,5 +65,5 @@ Release 1.2's layouts start at route-9 and seg16-5. Their commits carry spares f
 strap sets and the layer values fitted over all nets (rc-fit.rst). route-9 and seg16-5 ran on 220e61e with 30 sets
 and the base's raised hold margins as local changes. The seg16-g rows are scratch layouts of the derivative with its
 clock gate lead at 88 ps, at other densities and strap counts, not kept. signoff-8 is the base's sign-off on route-11's
-layout rebuilt from an empty folder, and the base's sign-off rows from signoff-8 on judge the drop fed from the bump
+layout rebuilt from an empty folder, and signoff-9 the derivative's on seg16-8's. Both judge the drop fed from the bump
 plan (bump-plan.rst).
