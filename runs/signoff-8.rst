@@ -33,23 +33,24 @@ The drop is judged fed from the bump plan, whose only VDD bump on the base's die
 (runs/bump-plan.rst). It stays open in signoff/pending. The spare cells passed structure, equiv, rtl, clocks and
 constrained without an entry.
 
-============================================ ============ ============
-Figure                                       signoff-8    signoff-6
-============================================ ============ ============
-setup, func at SS                            +57.5 ps     +43.6 ps
-hold, func and shift at FF                   +12.3 ps     +7.8 ps
+============================================ ============== ==============
+Figure                                       signoff-8      signoff-6
+============================================ ============== ==============
+setup, func at SS                            +57.5 ps       +43.6 ps
+hold, func and shift at FF                   +12.3 ps       +7.8 ps
 hold, func at SS                             +24.1 ps
-power over the workload at TT                100.9 mW     100.8 mW
-drop, fed at the M9 pins                     (below)      0.44 / 0.43%
+power over the workload at TT                100.9 mW       100.8 mW
+drop, fed at the M9 pins, VDD / VSS          0.44 / 0.43%   0.44 / 0.43%
 drop, fed from the bump plan, VDD / VSS      18.30 / 6.24%
-cell area                                    17,614.8 um2 17,166.5 um2
-synthesized cells                            104,271      107,201
-wire length                                  955,868 um   962,169 um
-coverage, lines and branches                 99.6 / 99.7% 99.6 / 99.7%
-============================================ ============ ============
+cell area                                    17,614.8 um2   17,166.5 um2
+synthesized cells                            104,271        107,201
+wire length                                  955,868 um     962,169 um
+coverage, lines and branches                 99.6 / 99.7%   99.6 / 99.7%
+============================================ ============== ==============
 
 The synthesized cells fell because synthesis reads the layer values, which the respin changed. Its netlist is proved
-equal to release 1.0's RTL in CI. The drop fed at the M9 pins on this layout is given in runs/bump-plan.rst.
+equal to release 1.0's RTL in CI. The drop fed at the M9 pins comes from ``--only power,ir`` on this build without the
+bump plan (runs/bump-plan.rst).
 
 The project's own checks after it::
 

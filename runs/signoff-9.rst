@@ -40,6 +40,7 @@ setup, func at SS                            +49.7 ps     +38.4 ps
 hold, func and shift at FF                   +11.9 ps     +14.4 ps
 hold, func at SS                             +26.4 ps
 power over the workload at TT                98.1 mW      99.0 mW
+drop, fed at the M9 pins, VDD / VSS          0.43 / 0.43% 0.43 / 0.43%
 drop, fed from the bump plan, VDD / VSS      6.92 / 6.16%
 cell area                                    22,108.4 um2 22,404.6 um2
 synthesized cells                            127,487      128,574
