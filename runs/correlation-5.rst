@@ -88,3 +88,11 @@ Not checked
   sets over 40 is not separated from the draw.
 - The stage-margin miss of seg16-d55s30 was not traced.
 - No sign-off ran on the scratch layouts, only the own checks and the flow's drop stage.
+
+Later
+-----
+
+Release 1.2 replaced the rule that the base's layer values judge the derivative. The layer capacitance is now fitted
+over every signal net of the first respin layouts of both levels, each with its own grid, and judged on later layouts
+of each level (doc/plan.rst, section Respin, Wire RC). With it the derivative's check passed on seg16-7 and seg16-8
+(-0.5% and -0.8% of wire capacitance, runs/rc-fit.rst), and its row in signoff/pending went.
