@@ -13,5 +13,11 @@ if {$tie eq "NULL"} { error "no spare tie net spare_000_low0" }
 set pin [$flop findITerm CLK]
 $pin disconnect
 $pin connect $tie
+
+# Every signal wire goes, since the extraction stops on the old leaf wire at the pin, and the
+# check then times the design on its placement estimate.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 file mkdir [file join $::env(CHECK_OUT) tests]
 write_db [file join $::env(CHECK_OUT) tests unclocked_flop.odb]
