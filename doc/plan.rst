@@ -472,7 +472,7 @@ Cells                  Count   Use
 ``AOI21xp5``,
 ``OAI21xp5``,
 ``XOR2xp5``
-``TIELOx1``            2       each ties about half of the island's 36 inputs low
+``TIELOx1``            2       each ties about half of the island's 33 inputs low
 ====================== ======= ==================================================================
 
 The islands lie on a 21 um pitch: a band of islands every 21 um up the core, and along each band one island every 21
