@@ -69,3 +69,23 @@ The project's own checks after it::
 
 ``make signoff`` exited with status 2, since the verdict is not SIGNOFF PASS. The figures of runs/signoff.csv were
 written by this run.
+
+Own checks on their bad inputs
+------------------------------
+
+``make own-check-faults`` on signoff-8's build, with the spares in and the bad inputs of commits d7b0dc9 and d69cc4c (the SLVT case leaves
+the dont_touch spare gates as they are, and the unclocked flop case takes every signal wire off, since the extraction
+stopped on the moved pin's old leaf wire; both failed to make their bad input on the first try)::
+
+    scan_gate_off, long_chain, macro_enabled (scan_flush), held_flop (reset_x): FAIL as they must
+    no_tree, slow_clock_root, unclocked_flop (clock_insertion): FAIL as they must
+        unclocked_flop: clock_insertion: FAIL 19277 clock pins are clocked, of 19278 flops and macros (272 spare
+        flops left out)
+    crowded_core (utilization), slvt_swap (vt_mix): FAIL as they must
+    slacks_far_rc, slacks_far_margins: FAIL as they must; slacks_close_rc, slacks_close_margins: PASS as they must
+    inverted_output, unclocked_flop_netlist (route_equivalence, on copies with the spares open): FAIL as they must
+    shifted_pin (view_lef), scaled_arc (view_liberty): FAIL as they must
+
+``make check-floorplan-unchained`` on the same build gave ``FAIL: 1 of 19262 scan flops on no chain`` on its bad
+input, as it must, beside ``PASS: 0 flops that are neither scan flops nor listed spares, 272 spare flops left out`` on
+the placed design.

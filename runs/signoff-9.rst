@@ -68,3 +68,22 @@ The project's own checks after it::
 
 ``make signoff`` exited with status 2, since the verdict is not SIGNOFF PASS. The figures of runs/signoff.csv for the
 derivative were written by this run.
+
+Own checks on their bad inputs
+------------------------------
+
+``make LEVEL=color_corrector_seg16 own-check-faults`` on signoff-9's build, with the spares in and the bad inputs of
+commits d7b0dc9 and d69cc4c (runs/signoff-8.rst), every case as it must::
+
+    scan_gate_off, long_chain, macro_enabled (scan_flush), held_flop (reset_x): FAIL as they must
+    no_tree, slow_clock_root, unclocked_flop (clock_insertion): FAIL as they must
+        unclocked_flop: clock_insertion: FAIL 25625 clock pins are clocked, of 25626 flops and macros (294 spare
+        flops left out)
+    crowded_core (utilization), slvt_swap (vt_mix): FAIL as they must
+    slacks_far_rc, slacks_far_margins: FAIL as they must; slacks_close_rc, slacks_close_margins: PASS as they must
+    inverted_output, unclocked_flop_netlist (route_equivalence, on copies with the spares open): FAIL as they must
+    shifted_pin (view_lef), scaled_arc (view_liberty): FAIL as they must
+
+``make LEVEL=color_corrector_seg16 check-floorplan-unchained`` gave ``FAIL: 1 of 25610 scan flops on no chain`` on its
+bad input, as it must, and also found that the shortened chain 0 now ends on a synchronizer's first stage; on the
+placed design the check passed with ``0 flops that are neither scan flops nor listed spares, 294 spare flops left out``.
