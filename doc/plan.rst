@@ -510,8 +510,9 @@ M5 sets Base VDD         Base VSS         Derivative VDD   Derivative VSS
 ======= ================ ================ ================ ================
 
 24 sets leave the base's VSS at 1.82%, so both levels take 25 sets, a pitch of 1.806 um on both, since their macro
-pair periods are equal. On the complete layouts at 25 sets, route-11 and seg16-7, the stage read 1.67% and 1.76% on the
-base and 1.54% and 1.42% on the derivative, with every other flow result and own check passing. M5's use by the
+pair periods are equal. On the final layouts at 25 sets, route-11 and seg16-8, the stage read 1.67% and 1.76% on the
+base and 1.53% and 1.52% on the derivative, with every other flow result and own check passing (runs signoff-8 and
+signoff-9). M5's use by the
 straps and by signal wire on the final layouts is given in runs/grid-count.rst.
 
 The stage feeds each rail at the block's supply pins, its M9 straps, since the router feeds a net at its pins whatever
