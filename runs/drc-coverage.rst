@@ -60,8 +60,18 @@ Seed   Run                            Verdict        Markers not judged (rules t
 
 Derivative, seg16-8:
 
-DERIV_TABLE
+====== ============================== ============== =============================================
+Seed   Run                            Verdict        Markers not judged (rules that stock blocks
+                                                     break too)
+====== ============================== ============== =============================================
+1      signoff-9                      PASS, 0        168,412 in 14 rules
+2      own folder                     PASS, 0        169,408 in 14 rules
+3      own folder                     PASS, 0        171,313 in 14 rules
+====== ============================== ============== =============================================
+
+Seeds 4 to 11 of the derivative were still running when this record was written.
 
 Each draw found no judged marker, and the GDS and the database agreed in wires, vias, pins and cells every time. A
-base draw took 25 to 30 minutes on 3 cores beside the others, a derivative draw DERIV_TIME. By the same estimate as
-above, about 66 of the base's 782 windows and about 77 of the derivative's 900 are missed by all eleven draws.
+base draw took 25 to 30 minutes on 3 cores beside the others, a derivative draw about 30 minutes. By the same estimate as
+above, about 66 of the base's 782 windows are missed by all eleven draws, and eleven draws would miss about 77 of the
+derivative's 900.
