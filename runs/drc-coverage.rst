@@ -67,11 +67,19 @@ Seed   Run                            Verdict        Markers not judged (rules t
 1      signoff-9                      PASS, 0        168,412 in 14 rules
 2      own folder                     PASS, 0        169,408 in 14 rules
 3      own folder                     PASS, 0        171,313 in 14 rules
+4      own folder                     PASS, 0        164,426 in 13 rules
+5      own folder                     PASS, 0        167,696 in 14 rules
+6      own folder                     PASS, 0        169,916 in 14 rules
+7      own folder                     PASS, 0        168,470 in 14 rules
+8      own folder                     PASS, 0        169,116 in 14 rules
+9      own folder                     PASS, 0        170,333 in 14 rules
+10     own folder                     PASS, 0        169,566 in 13 rules
+11     own folder                     PASS, 0        170,115 in 14 rules
 ====== ============================== ============== =============================================
 
-Seeds 4 to 11 of the derivative were still running when this record was written.
+The GDS of both levels was the same file at the end of the draws as at the start (SHA-256 checked).
 
 Each draw found no judged marker, and the GDS and the database agreed in wires, vias, pins and cells every time. A
-base draw took 25 to 30 minutes on 3 cores beside the others, a derivative draw about 30 minutes. By the same estimate as
-above, about 66 of the base's 782 windows are missed by all eleven draws, and eleven draws would miss about 77 of the
-derivative's 900.
+base draw took 25 to 30 minutes on 3 cores beside the others, a derivative draw 29 to 31 minutes. By the same estimate as
+above, about 66 of the base's 782 windows and about 77 of the derivative's 900 are missed by all eleven draws, about a
+twelfth of each die, which are taken as unchecked by the deck.
