@@ -1,21 +1,21 @@
+import argparse
 import hashlib
 import sys
 from pathlib import Path
 
 from pin_map import Unreadable, read_pins
 
-USAGE = "bump_plan.py DEF LAYOUT [OUTPUT_ROOT]"
-
 # BUMP GRID
-# The chip's 70 um bumps on a 140 um grid. Columns and rows count from the die's south-west
-# corner, half a pitch in, and a bump is kept while its centre lies on the die. This is where
-# the router's own bump model puts them.
+# The chip's 70 um bumps on a 140 um grid. By default the first bump's centre lies half a pitch
+# in from the die's south-west corner, which is where the router's own bump model puts it, and
+# --origin moves the grid. A bump is kept while its centre lies on the die.
 BUMP_PITCH = 140.0
 BUMP_SIZE = 70.0
 BUMP_INTERVAL = 3
+ORIGIN = (70.0, 70.0)                          # um from the die's south-west corner
 
 # The router feeds both nets from the bumps of column + row = 0 (mod 3), which no bump can do.
-# VDD keeps that third and VSS takes the next one.
+# VDD keeps that third and VSS takes the next one, unless --thirds names others.
 NET_PHASES = {"VDD": 0, "VSS": 1}
 SUPPLY_LAYER = "M9"
 # The drop stage runs at TT, and the router takes each net's voltage from its source file.
@@ -29,17 +29,17 @@ POINT_STEP = 2.0                               # um, at most
 POINT_SIZE = 0.1                               # um
 
 
-def bump_grid(die):
+def bump_grid(die, origin, phases):
     left, bottom, right, top = die
     bumps = []
     row = 0
-    y = bottom + BUMP_PITCH / 2
+    y = bottom + origin[1]
     while y < top:
         column = 0
-        x = left + BUMP_PITCH / 2
+        x = left + origin[0]
         while x < right:
             phase = (column + row) % BUMP_INTERVAL
-            nets = [net for net, net_phase in NET_PHASES.items() if net_phase == phase]
+            nets = [net for net, net_phase in phases.items() if net_phase == phase]
             box = (max(left, x - BUMP_SIZE / 2), max(bottom, y - BUMP_SIZE / 2),
                    min(right, x + BUMP_SIZE / 2), min(top, y + BUMP_SIZE / 2))
             bumps.append({"column": column, "row": row, "x": x, "y": y, "box": box,
@@ -84,9 +84,9 @@ def feed_points(bump, net_straps):
     return points
 
 
-def plan(die, pins):
-    bumps = bump_grid(die)
-    for net in NET_PHASES:
+def plan(die, pins, origin, phases):
+    bumps = bump_grid(die, origin, phases)
+    for net in phases:
         net_straps = straps(pins, net)
         fed = [bump for bump in bumps if bump["net"] == net]
         if not fed:
@@ -108,9 +108,9 @@ def source_file(bumps, net, head):
     return "\n".join(lines) + "\n"
 
 
-def sources_toml(bumps, head):
+def sources_toml(bumps, head, phases):
     lines = [f"# {head}", "[power]"]
-    for net in NET_PHASES:
+    for net in phases:
         lines.append(f"sources.{net} = [")
         for bump in bumps:
             if bump["net"] != net:
@@ -135,13 +135,26 @@ def summary(bumps):
 
 
 def main(arguments):
-    if len(arguments) not in (2, 3):
-        print(f"usage: {USAGE}", file=sys.stderr)
-        return 2
-    path = Path(arguments[0])
-    layout = arguments[1]
-    root = Path(arguments[2]) if len(arguments) == 3 else Path(".")
+    parser = argparse.ArgumentParser(prog="bump_plan.py")
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("layout", metavar="LAYOUT")
+    parser.add_argument("root", metavar="OUTPUT_ROOT", nargs="?", default=".")
+    parser.add_argument("--origin", nargs=2, type=float, metavar=("X", "Y"), default=ORIGIN,
+                        help="first bump's centre in um from the die's south-west corner")
+    parser.add_argument("--thirds", nargs=2, type=int, metavar=("VDD", "VSS"),
+                        default=(NET_PHASES["VDD"], NET_PHASES["VSS"]),
+                        help="column + row (mod 3) of the bumps that feed each net")
+    options = parser.parse_args(arguments)
+    path = Path(options.def_file)
+    layout = options.layout
+    root = Path(options.root)
+    origin = tuple(options.origin)
+    phases = dict(zip(NET_PHASES, options.thirds))
     try:
+        if len(set(phases.values())) != len(phases) or not all(0 <= phase < BUMP_INTERVAL for phase in phases.values()):
+            raise Unreadable(f"thirds {options.thirds[0]} {options.thirds[1]} must differ and lie in 0 to {BUMP_INTERVAL - 1}")
+        if not all(0 <= value < BUMP_PITCH for value in origin):
+            raise Unreadable(f"origin {origin[0]} {origin[1]} must lie in 0 to {BUMP_PITCH} um")
         if not path.is_file():
             raise Unreadable(f"no file {path}")
         design = None
@@ -154,7 +167,7 @@ def main(arguments):
         if design is None:
             raise Unreadable(f"{path} names no DESIGN")
         die, pins = read_pins(path)
-        bumps = plan(die, pins)
+        bumps = plan(die, pins, origin, phases)
     except Unreadable as error:
         print(f"bump_plan: {error}", file=sys.stderr)
         return 1
@@ -164,9 +177,10 @@ def main(arguments):
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
     head = (f"Generated by scripts/bump_plan.py from layout {layout} of {design} ({path}, sha256 "
-            f"{digest.hexdigest()})")
-    outputs = {root / "signoff" / f"{design}.bumps.toml": sources_toml(bumps, head)}
-    for net in NET_PHASES:
+            f"{digest.hexdigest()}), first bump at {origin[0]:g}, {origin[1]:g} um, "
+            f"thirds VDD {phases['VDD']} and VSS {phases['VSS']}")
+    outputs = {root / "signoff" / f"{design}.bumps.toml": sources_toml(bumps, head, phases)}
+    for net in phases:
         outputs[root / "flow" / f"bumps_{design}_{net}.csv"] = source_file(bumps, net, head)
     for output, text in outputs.items():
         output.write_text(text)
