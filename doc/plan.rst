@@ -516,10 +516,11 @@ signoff-9). M5's use by the
 straps and by signal wire on the final layouts is given in runs/grid-count.rst.
 
 The stage feeds each rail at the block's supply pins, its M9 straps, since the router feeds a net at its pins whatever
-source model is set. Sign-off feeds each rail from the bump plan of the level instead: 70 um bumps on a 140 um grid
-from the die's south-west corner, one third of them on VDD and one third on VSS (scripts/bump_plan.py,
-runs/bump-plan.rst). Fed so, the base's single VDD bump in the south-west corner supplies the lattice at the east end
-over the M8 and M9 mesh alone, and the drop is far over 2% on both levels.
+source model is set. Sign-off feeds each rail from the bump plan of the level instead: 70 um bumps on a 140 um grid,
+one third of them on VDD and one third on VSS (scripts/bump_plan.py, runs/bump-plan.rst). The block asks the chip for
+a registration on that grid that puts the bump rows on the macro rows and both VDD bumps over the lattice, which draws
+about four fifths of the power. Only one of each level's two VSS bumps can then lie over the lattice. With every mesh
+that the deck allows, the drop stays over 2% on both rails of both levels, most on VSS.
 
 Wire RC
 ~~~~~~~

@@ -151,13 +151,13 @@ include taken out.
 Attempts
 --------
 
-The drop lies in the M8 and M9 mesh between the bumps and the lattice, so the attempts widen that mesh, with the grid
-built again in place on the final layouts by the flow's own grid script and a plan written for the new straps
-(``scripts/bump_plan.py`` on the changed DEF), then ``signoff run --only power,ir -j 2``. M8 and M9 carry no signals,
-so no wire moved. The deck allows M8 and M9 straps of at most 2 um, at least 1 um apart:
+The drop lies in the M8 and M9 mesh between the bumps and the lattice. The first two attempts widen that mesh, with
+the grid built again in place on the final layouts by the flow's own grid script and a plan written for the new
+straps (``scripts/bump_plan.py`` on the changed DEF), then ``signoff run --only power,ir -j 2``. M8 and M9 carry no
+signals, so no wire moved. The deck allows M8 and M9 straps of at most 2 um, at least 1 um apart:
 
 ================================================ ============ ============
-Mesh                                             VDD          VSS
+Mesh, first registration (bump at 70, 70 um)     VDD          VSS
 ================================================ ============ ============
 route-11 as built (M9 4 sets a period, 1.6 um)   18.30%       6.24%
 route-11, M9 at 8 sets (the derivative's mesh)   16.02%       4.80%
@@ -167,18 +167,90 @@ seg16-8, M8 and M9 1.8 um                        5.02%        5.48%
 ================================================ ============ ============
 
 The 1.8 um straps with 1 um between them fill each pitch that the deck leaves: a set of two straps on the M9 pitch of
-5.643 um and the M8 pitch of 5.6 um. No mesh within the rules brings either level near 2%. On the base a single VDD
-bump feeds the whole die from its south-west corner, and even a mesh that covers two thirds of M8 and M9 with metal
-leaves over 13% on VDD. The drop stays open on both levels in signoff/pending. It needs a feed of the chip's: bumps
-over the lattice on both rails, or a grid above M9 that lands on the block's straps across the die.
+5.643 um and the M8 pitch of 5.6 um. Even a mesh that covers two thirds of M8 and M9 with metal leaves over 13% on
+the base's VDD, because its single VDD bump feeds the whole die from the south-west corner.
+
+The third attempt moves the bumps instead. The router's registration, the first bump half a pitch in from the die's
+corner, was the plan's assumption and nothing more, and where the chip puts each copy on its bump grid is the chip's
+choice. The lattice draws 79.8 mW of the base's 100.8 mW and lies in the east 180 um, in two macro rows whose centres
+are 140 um apart (y = 43 and 183 um on the base). We therefore put the bump rows on the macro rows and two bump
+columns over the lattice, 140 um apart, which leaves a third column over the front end. The third of the grid whose
+two bumps both lie over the lattice feeds VDD. Of the other two thirds, each holds one bump over the lattice and one
+over the front end, and VSS takes the one whose two bumps lie in opposite corners, so that no macro is more than
+about 140 um from a VSS bump. ``scripts/bump_plan.py`` now takes the registration as options::
+
+    python3 scripts/bump_plan.py build/flow/final.def route-11 --origin 40 43 --thirds 2 0
+    python3 scripts/bump_plan.py build/seg16/flow/final.def seg16-8 --origin 60 50 --thirds 2 0
+
+========== ============ =============== ====== ======== ============
+Level      Bump (c, r)  Centre (um)     Net    Straps   Points
+========== ============ =============== ====== ======== ============
+base       (0, 0)       40, 43          VSS    7        252
+base       (1, 0)       180, 43         none
+base       (2, 0)       320, 43         VDD    4        144
+base       (0, 1)       40, 183         none
+base       (1, 1)       180, 183        VDD    7        252
+base       (2, 1)       320, 183        VSS    5        180
+derivative (0, 0)       60, 50          VSS    12       432
+derivative (1, 0)       200, 50         none
+derivative (2, 0)       340, 50         VDD    9        324
+derivative (0, 1)       60, 190         none
+derivative (1, 1)       200, 190        VDD    13       468
+derivative (2, 1)       340, 190        VSS    10       360
+========== ============ =============== ====== ======== ============
+
+Sign-off, ``--only power,ir -j 2``, on the released layouts and on the densest mesh built in place as above:
+
+================================================ ============ ============
+Mesh and registration                            VDD          VSS
+================================================ ============ ============
+route-11 as built, bumps over the lattice        4.26%        8.01%
+route-11 densest mesh, bumps over the lattice    2.36%        5.22%
+seg16-8 as built, bumps over the lattice         2.85%        5.70%
+seg16-8 densest mesh, bumps over the lattice     2.42%        5.10%
+================================================ ============ ============
+
+::
+
+    base_reg:   fail drop/VDD: 4.262 % (at most 2), 29.8 mV at u_lane1.u_lut.g_bank[0].u_bank.u_ram (165.176, 43.008)
+    base_reg:   fail drop/VSS: 8.0103 % (at most 2), 56.1 mV at u_lane1.u_lut.g_bank[6].u_bank.u_ram (300.716, 43.008)
+    seg16_reg:  fail drop/VDD: 2.8476 % (at most 2), 19.9 mV at u_core.u_lane1.u_lut.g_bank[1].u_bank.u_ram (214.424, 43.008)
+    seg16_reg:  fail drop/VSS: 5.6961 % (at most 2), 39.9 mV at u_core.u_lane1.u_lut.g_bank[6].u_bank.u_ram (322.262, 43.008)
+
+The registration cuts VDD by a factor of four on the base and by more than two on the derivative. VSS gets worse on
+the base, from 6.24% to 8.01%, and a little better on the derivative. Its worst point is the south row's east end
+in both, 140 um from the north-east VSS bump, with the other VSS bump over the front end. In a grid of two rows and
+three columns, each third holds one bump of each row, so only one third can have both of its bumps over the
+lattice's two columns, and the other net gets one. No registration of this grid therefore brings both rails within
+2%, and no mesh within the deck's rules does either. The best reading, the densest mesh with the bumps over the
+lattice, leaves 5.22% and 5.10% on VSS.
+
+The sign-off configurations now take the registered plan (commit 00c9ed5), on the grids as built. The densest mesh
+was not taken into the layouts: it still misses on VSS, it would need a new layout, sign-off and DRC draws of each
+level, and its 1.8 um straps have not been through the DRC deck. The flow's stage at the timer's default activity,
+which puts about 11 times the workload's power into the front end's logic, reads the registered plan worse on VSS
+than the first one, because a VSS bump now lies over the lattice instead of the front end:
+
+=============================== ============ ============ ============ ============
+Flow stage, bump plan           route-11 VDD route-11 VSS seg16-8 VDD  seg16-8 VSS
+=============================== ============ ============ ============ ============
+first registration              25.78%       9.65%        12.94%       6.91%
+bumps over the lattice          17.61%       19.20%       11.91%       12.90%
+=============================== ============ ============ ============ ============
+
+The drop stays open on both levels in signoff/pending with these figures, after three attempts each: on the base the
+two meshes and the registration, on the derivative the mesh, the registration and both together. Within 2% it needs a
+denser feed from the chip: bumps for both rails over the lattice at a closer pitch than one in three of a 140 um
+grid, or a grid above M9 that lands on the block's straps across the die. The chip also has to place every copy at
+the registration above. The one-in-three pattern repeats on the shifts that 420 um in x and 140 um in x with 280 um
+in y span, so the copies can stand in rows 420 um apart in x, each row 280 um above the last and 140 um further east.
 
 Not checked
 -----------
 
-- Where the chip puts each of its 16 copies on its bump grid is not known here. The plan takes the router's
-  registration, from the die's south-west corner, and another offset gives other bumps and other figures.
-- Which third carries VSS is the plan's choice. The other third, where c + r is two more than a multiple of 3, was not
-  run.
+- Where the chip puts each of its 16 copies on its bump grid is not known here. The plan asks for the registration
+  above. Other registrations than the two in this record were not run.
+- On the registered grid, VSS on the third whose bumps lie at (180, 43) and (40, 183) um on the base was not run.
 - The bumps' own resistance and the chip's grid above M9 are not modelled. Both analyses take the feed points as ideal
   supplies.
 - Only sign-off's power and ir groups ran on the released layouts, one level at a time. The all-strap sign-off figures
