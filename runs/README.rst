@@ -47,6 +47,8 @@ seg16-7 (route-11.rst)              c383723    GDS          +32.0       0       
 seg16-8 (route-11.rst)              176deda    GDS, views   +39.3       0          +12.3      0        0     44,896      169,174
 signoff-8 (signoff-8.rst)           db1a7f6    sign-off     +57.5       0          +12.3      n/a      0     n/a         n/a
 signoff-9 (signoff-9.rst)           db1a7f6    sign-off     +49.7       0          +11.9      n/a      0     n/a         n/a
+release-3 (release-1.2.rst)         00c9ed5    sign-off     +57.5       0          +12.3      n/a      0     n/a         n/a
+release-4 (release-1.2.rst)         00c9ed5    sign-off     +49.7       0          +11.9      n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
@@ -67,3 +69,5 @@ and the base's raised hold margins as local changes. The seg16-g rows are scratc
 clock gate lead at 88 ps, at other densities and strap counts, not kept. signoff-8 is the base's sign-off on route-11's
 layout rebuilt from an empty folder, and signoff-9 the derivative's on seg16-8's. Both judge the drop fed from the bump
 plan (bump-plan.rst).
+release-3 and release-4 are the release runs of the sign-off command on commit 00c9ed5, base and derivative, both
+SIGNOFF FAIL on the drop fed from the registered bump plan alone (release-1.2.rst).
