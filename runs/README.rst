@@ -49,6 +49,8 @@ signoff-8 (signoff-8.rst)           db1a7f6    sign-off     +57.5       0       
 signoff-9 (signoff-9.rst)           db1a7f6    sign-off     +49.7       0          +11.9      n/a      0     n/a         n/a
 release-3 (release-1.2.rst)         00c9ed5    sign-off     +57.5       0          +12.3      n/a      0     n/a         n/a
 release-4 (release-1.2.rst)         00c9ed5    sign-off     +49.7       0          +11.9      n/a      0     n/a         n/a
+signoff-10 (signoff-10.rst)         1e8f8ce    sign-off     +57.5       0          +12.3      n/a      0     n/a         n/a
+signoff-11 (signoff-10.rst)         1e8f8ce    sign-off     +49.7       0          +11.9      n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
@@ -70,4 +72,6 @@ clock gate lead at 88 ps, at other densities and strap counts, not kept. signoff
 layout rebuilt from an empty folder, and signoff-9 the derivative's on seg16-8's. Both judge the drop fed from the bump
 plan (bump-plan.rst).
 release-3 and release-4 are the release runs of the sign-off command on commit 00c9ed5, base and derivative, both
-SIGNOFF FAIL on the drop fed from the registered bump plan alone (release-1.2.rst).
+SIGNOFF FAIL on the drop fed from the registered bump plan alone (release-1.2.rst). signoff-10 and signoff-11 are
+``make signoff`` of the base and the derivative from an empty build folder on commit 1e8f8ce, whose build inputs are
+the release commit's.
