@@ -78,4 +78,27 @@ Not done
 
 - Neither level is signed off, and release 1.2 goes to integration as a release with one open item, the drop fed
   from the bump plan, listed in signoff/pending for both levels after three attempts each (runs/bump-plan.rst).
-- The release runs used the checkout of signoff-8 and signoff-9, not a fresh build folder.
+- The release runs used the checkout of signoff-8 and signoff-9, not a fresh build folder. Runs signoff-10 and
+  signoff-11 then rebuilt both levels from an empty folder on the same build inputs, with the same layouts
+  (runs/signoff-10.rst).
+
+CI
+--
+
+.ci/run on a clean clone of commit 77cbd18, the first commit after the release commit, whose build inputs are the
+release commit's, with an empty HOME and nothing else running: 13 of 13 steps passed in 571 seconds::
+
+    ci: color_corrector ci-signoff passed in 196 s
+    ci: color_corrector ci-flow passed in 68 s
+    ci: color_corrector check-floorplan passed in 17 s
+    ci: color_corrector check-floorplan-unchained passed in 2 s
+    ci: color_corrector ci-early passed in 150 s
+    ci: color_corrector ci-release-rtl passed in 37 s
+    ci: color_corrector ci-model passed in 38 s
+    ci: color_corrector_seg16 ci-signoff passed in 240 s
+    ci: color_corrector_seg16 ci-flow passed in 85 s
+    ci: color_corrector_seg16 check-floorplan passed in 14 s
+    ci: color_corrector_seg16 check-floorplan-unchained passed in 1 s
+    ci: color_corrector_seg16 ci-early passed in 180 s
+    ci: color_corrector_seg16 ci-release-rtl passed in 51 s
+    ci: 13 passed, 0 failed
