@@ -225,6 +225,10 @@ lattice's two columns, and the other net gets one. No registration of this grid 
 2%, and no mesh within the deck's rules does either. The best reading, the densest mesh with the bumps over the
 lattice, leaves 5.22% and 5.10% on VSS.
 
+VSS on the remaining third, whose bumps lie at (180, 43) and (40, 183) um on the base and at (200, 50) and (60, 190) um
+on the derivative, one of them over the lattice's west end and the other over the front end, reads worse, 9.05% on the
+base and 7.38% on the derivative, at the far macro of the north row (as built, ``--thirds 2 1``).
+
 The sign-off configurations now take the registered plan (commit 00c9ed5), on the grids as built. The densest mesh
 was not taken into the layouts: it still misses on VSS, it would need a new layout, sign-off and DRC draws of each
 level, and its 1.8 um straps have not been through the DRC deck. The flow's stage at the timer's default activity,
@@ -250,7 +254,6 @@ Not checked
 
 - Where the chip puts each of its 16 copies on its bump grid is not known here. The plan asks for the registration
   above. Other registrations than the two in this record were not run.
-- On the registered grid, VSS on the third whose bumps lie at (180, 43) and (40, 183) um on the base was not run.
 - The bumps' own resistance and the chip's grid above M9 are not modelled. Both analyses take the feed points as ideal
   supplies.
 - Only sign-off's power and ir groups ran on the released layouts, one level at a time. The all-strap sign-off figures
