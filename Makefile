@@ -50,7 +50,7 @@ include tools/tools.mk
 -include tb/bench.mk
 
 .PHONY: all tech synth units floorplan pdn scan_swap global_place scan_stitch spares place cts grt route \
-  eco final ir views picture equivalence ci-flow check-floorplan check-floorplan-flipped \
+  eco spare_swap final ir views picture equivalence ci-flow check-floorplan check-floorplan-flipped \
   check-floorplan-unchained clean
 
 all: place
@@ -133,12 +133,18 @@ eco: route
 	$(call stage,eco,$(FLOW_DIR)/route.def flow/eco.tcl $(FLOW_COMMON),$(PNR_RUN) flow/eco.tcl)
 	@grep -E '^(stage eco|eco):' $(LOGS)/eco.log || true
 
+# The spare islands take their production masters in place on the routed layout.
+spare_swap: eco
+	$(call stage,spare_swap,$(FLOW_DIR)/eco.def $(FLOW_DIR)/spares.tsv flow/spare_swap.tcl $(FLOW_COMMON),\
+	  $(PNR_RUN) flow/spare_swap.tcl)
+	@grep -E '^spare_swap:' $(LOGS)/spare_swap.log || true
+
 # FINAL LAYOUT AND VIEWS
 # The GDS merge and the picture run in KLayout, with scripts of their own in flow/.
 KLAYOUT := klayout
 
-final: eco
-	$(call stage,final,$(FLOW_DIR)/eco.def $(FLOW_DIR)/spares.tsv flow/final.tcl $(FLOW_COMMON),$(PNR_RUN) flow/final.tcl)
+final: spare_swap
+	$(call stage,final,$(FLOW_DIR)/spare_swap.def $(FLOW_DIR)/spare_swap.tsv flow/final.tcl $(FLOW_COMMON),$(PNR_RUN) flow/final.tcl)
 	$(call stage,gds,$(FLOW_DIR)/final.def flow/merge_gds.py $(TECH_FILES),\
 	  $(KLAYOUT) -zz -r flow/merge_gds.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def \
 	  -rd gds_file=$(FLOW_DIR)/final.gds)

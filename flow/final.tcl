@@ -1,12 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage eco
+load_stage spare_swap
 
 # SPARE LIST
 # Each spare of the stage's list with its final place, for metal-only changes after hand-off.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set handle [open [file join $build_dir spares.tsv]]
+set handle [open [file join $build_dir spare_swap.tsv]]
 set rows [lrange [split [string trim [read $handle]] "\n"] 1 end]
 close $handle
 set handle [open [file join $build_dir spare_list.tsv] w]

@@ -84,6 +84,15 @@ set spare_island {
   oai21 OAI21xp5_ASAP7_75t_L
   xor2 XOR2xp5_ASAP7_75t_L
 }
+# The islands' masters on the routed layout: the production list holds no xp33 gate, a clock
+# change needs an inverter of x4 or more, and a scan flop can join a chain by metal alone.
+set spare_swap {
+  NAND3xp33_ASAP7_75t_L NAND3x1_ASAP7_75t_L
+  NOR2xp33_ASAP7_75t_L NOR2xp67_ASAP7_75t_L
+  NOR3xp33_ASAP7_75t_L NOR3x1_ASAP7_75t_L
+  INVx3_ASAP7_75t_L INVx4_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+}
 
 # POWER GRID
 set rail_pitch 0.54
