@@ -150,11 +150,14 @@ final: spare_swap
 	  -rd gds_file=$(FLOW_DIR)/final.gds)
 	@grep '^merge_gds' $(LOGS)/gds.log
 
-# The drop is also read fed from the level's bump plan (scripts/bump_plan.py), as sign-off feeds it.
-BUMP_PLAN := flow/bumps_$(TOP)_VDD.csv flow/bumps_$(TOP)_VSS.csv
+# The drop stage feeds each rail at the level's landings, written from the final DEF, and fails
+# unless they are the points of the sign-off's include.
+LANDINGS := signoff/$(TOP).landings.toml
 
 ir: final
-	$(call stage,ir,$(FLOW_DIR)/final.def flow/ir_drop.tcl $(BUMP_PLAN) $(FLOW_COMMON),$(PNR_RUN) flow/ir_drop.tcl)
+	$(call stage,ir,$(FLOW_DIR)/final.def flow/ir_drop.tcl scripts/landings.py $(LANDINGS) $(FLOW_COMMON),\
+	  python3 scripts/landings.py $(FLOW_DIR)/final.def build $(FLOW_DIR)/landings --check $(LANDINGS) \
+	  && $(PNR_RUN) flow/ir_drop.tcl)
 	@grep '^ir:' $(LOGS)/ir.log
 
 # Each corner's Liberty view is written in a session that reads that corner alone.

@@ -19,33 +19,33 @@ foreach inst [[ord::get_db_block] getInsts] {
 report_power
 
 # STATIC DROP
-# The activity is the timer's default, and the block is fed over its M9 straps, its supply pins.
-# This is the drop of the block's own grid, which the M5 strap count is chosen on.
-set limit 2.0                                 ;# percent of the supply on each rail
+# The activity is the timer's default. The chip feeds each rail only at the block's landings,
+# where its pad-layer stripes cross the M9 straps of that rail, so the drop is judged fed there.
+# The drop fed over every M9 strap, the block's supply pins, is printed as its lower bound.
+set limit 1.8                                 ;# percent of the supply on each rail
 set failed 0
 foreach net {VDD VSS} {
-  set report [sta::with_output_to_variable output {
-    analyze_power_grid -net $net -voltage_file [file join $build_dir ir_$net.csv]
-  }]
-  puts $output
-  if {![regexp {Percentage drop\s*:\s*(\S+)} $output -> percent]} { error "no drop reported for $net" }
+  sta::with_output_to_variable output {
+    analyze_power_grid -net $net -voltage_file [file join $build_dir ir_pins_$net.csv]
+  }
+  if {![regexp {Percentage drop\s*:\s*(\S+)} $output -> percent]} { error "no drop reported for $net fed at its pins" }
   regexp {Worstcase IR drop\s*:\s*(\S+)} $output -> drop
-  puts [format "ir: %s worst drop %.1f mV, %.2f%% against %.1f%%" $net [expr {$drop * 1000}] $percent $limit]
-  if {$percent > $limit} { incr failed }
+  puts [format "ir: %s fed at every M9 strap, worst drop %.1f mV, %.2f%%" $net [expr {$drop * 1000}] $percent]
 }
 
-# FED FROM THE BUMP PLAN
-# The same analysis fed only at the feed points of the level's bump plan, which sign-off reads.
-# It is printed for the record and judged by sign-off. The router reads no comment line in a
-# source file, so the plan's header is left out.
+# The router reads no comment line in a source file.
 foreach net {VDD VSS} {
-  set sources [file join $build_dir bumps_$net.csv]
-  exec grep -v {^#} [file join [file dirname [info script]] bumps_${top_module}_$net.csv] > $sources
+  set sources [file join $build_dir landings_$net.csv]
+  exec grep -v {^#} [file join $build_dir landings flow landings_${top_module}_$net.csv] > $sources
   sta::with_output_to_variable output {
-    analyze_power_grid -net $net -vsrc $sources -voltage_file [file join $build_dir ir_bumps_$net.csv]
+    analyze_power_grid -net $net -vsrc $sources -voltage_file [file join $build_dir ir_$net.csv] \
+      -enable_em -em_outfile [file join $build_dir ir_current_$net.csv]
   }
-  if {![regexp {Percentage drop\s*:\s*(\S+)} $output -> percent]} { error "no drop reported for $net from the bump plan" }
+  puts $output
+  if {![regexp {Percentage drop\s*:\s*(\S+)} $output -> percent]} { error "no drop reported for $net fed at its landings" }
   regexp {Worstcase IR drop\s*:\s*(\S+)} $output -> drop
-  puts [format "ir: %s fed from the bump plan, worst drop %.1f mV, %.2f%%" $net [expr {$drop * 1000}] $percent]
+  puts [format "ir: %s fed at its landings, worst drop %.1f mV, %.2f%% against %.1f%%" $net [expr {$drop * 1000}] \
+    $percent $limit]
+  if {$percent > $limit} { incr failed }
 }
 if {$failed} { error "static drop over $limit% on $failed rails" }

@@ -15,7 +15,3 @@ set core_rows 882
 # extracted wires: 88.7 ps over 187 gates, one of them on ring_clk, and 88.2 ps over the 186 clk
 # gates alone (runs/clock-gate-trace.rst).
 set clock_gate_lead 89                        ;# ps
-
-# POWER GRID
-# Twice the base's M9 sets over the larger core. The M5 straps follow the base's rule.
-set mesh_sets_per_pair 8
