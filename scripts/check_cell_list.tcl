@@ -19,13 +19,17 @@ foreach list {hold_buffers clock_buffers clock_inverters} {
   }
 }
 
-if {[catch {read_db $::env(CHECK_DB)} message]} { result 0 "no database: $message" }
+if {[catch {read_db $::env(CHECK_DB)} message]} { result 0 "the database does not load: $message" }
 set block [ord::get_db_block]
 if {$block eq "NULL"} { result 0 "$::env(CHECK_DB) holds no design" }
 
 set offenders {}
 proc offend {inst reason} {
   lappend ::offenders [list [$inst getName] [[$inst getMaster] getName] $reason]
+}
+
+proc counted {count noun} {
+  return "$count $noun[expr {$count == 1 ? "" : "s"}]"
 }
 
 # MASTERS
@@ -141,7 +145,7 @@ foreach port {clk ring_clk} {
   set sinks [expr {[dict get $counts flops] + [dict get $counts macros]}]
   puts "$port: [dict get $counts nets] clock nets, $sinks sinks ([dict get $counts flops] flops and\
     [dict get $counts macros] macros), [dict get $counts buffers] buffers, [dict get $counts inverters]\
-    inverters, [dict get $counts gates] clock gates, [dict get $counts other] other loads"
+    inverters, [dict get $counts gates] clock gates, [counted [dict get $counts other] {other load}]"
   if {$sinks == 0} { result 0 "the trace from $port reaches no flop or macro clock pin" }
   lappend totals "$port [dict get $counts nets] nets and $sinks sinks"
 }
@@ -153,7 +157,7 @@ foreach offender [lrange $offenders 0 9] {
 }
 set tally [dict create]
 foreach offender $offenders { dict incr tally [lindex $offender 1] }
-dict for {master count} $tally { puts "offending master $master: $count instances" }
+dict for {master count} $tally { puts "offending master $master: [counted $count instance]" }
 
 set summary "[join $totals {, }] traced, $instances instances"
 if {[llength $offenders] == 0} {
@@ -161,5 +165,5 @@ if {[llength $offenders] == 0} {
     clock trees ($summary)"
 }
 set masters [lmap {master count} $tally { string cat "$master $count" }]
-result 0 "[llength $offenders] offences, $removed instances of masters off the list and\
-  [expr {[llength $offenders] - $removed}] loads on the clock trees, by master: [join $masters {, }] ($summary)"
+result 0 "[counted $removed instance] of masters off the list and [counted [expr {[llength $offenders] - $removed}] load]\
+  on the clock trees that the list does not allow, by master: [join $masters {, }] ($summary)"
