@@ -250,7 +250,7 @@ FINAL_DB := $(FLOW_DIR)/final.odb
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.tsv
 SPARE_LIST := $(FLOW_DIR)/spares.tsv
-OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix rc_correlation stage_margins route_equivalence
+OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix cell_list rc_correlation stage_margins route_equivalence
 SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 
 .PHONY: signoff own-checks check-slacks rc-trials layer-rc-fit grid-trials integration-figures own-check-faults $(addprefix check-,$(OWN_CHECKS))
@@ -303,6 +303,9 @@ check-utilization: final
 
 check-vt_mix: final
 	$(call own_check,vt_mix,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_vt_mix.tcl)
+
+check-cell_list: final
+	$(call own_check,cell_list,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_cell_list.tcl)
 
 # Setup slack of the routed sign-off view's 200 worst endpoints in every view that the two
 # comparisons read. Old files go first, so a view that fails leaves none behind.
@@ -423,6 +426,14 @@ own-check-faults: final views
 	  && CHECK_DB=$(FAULTS_DIR)/tests/crowded_core.odb $(PNR_RUN) scripts/check_utilization.tcl,FAIL)
 	$(call fault,vt_mix,slvt_swap,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) tests/cases/slvt_swap.tcl \
 	  && CHECK_DB=$(FAULTS_DIR)/tests/slvt_swap.odb $(PNR_RUN) scripts/check_vt_mix.tcl,FAIL)
+	$(call fault,cell_list,xp33_spare,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) tests/cases/xp33_spare.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/xp33_spare.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
+	$(call fault,cell_list,x2_below_gate,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) tests/cases/x2_below_gate.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/x2_below_gate.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
+	$(call fault,cell_list,spare_on_clock,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) tests/cases/spare_on_clock.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/spare_on_clock.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
 	$(call fault,rc_correlation,slacks_far_rc,python3 scripts/compare_slacks.py rc tests/cases/slacks_far,FAIL)
 	$(call fault,rc_correlation,slacks_close_rc,python3 scripts/compare_slacks.py rc tests/cases/slacks_close,PASS)
 	$(call fault,stage_margins,slacks_far_margins,python3 scripts/compare_slacks.py margins tests/cases/slacks_far \
