@@ -102,7 +102,7 @@ set mesh_width 1.6                            ;# M8 and M9
 set mesh_spacing 1.2
 set mesh_row_pitch 5.6                        ;# M8
 set mesh_sets_per_pair 8                      ;# M9 VDD and VSS sets over each macro pair period
-set strap_sets_per_pair 25                    ;# M5 sets over each macro pair period
+set strap_sets_per_pair 30                    ;# M5 sets over each macro pair period
 set mesh_row_offset 2.0
 set macro_strap_width 0.12
 set macro_strap_pitch 4.0
