@@ -204,10 +204,13 @@ handoff: handoff-folder
 
 LAYOUT_PNG := doc/layout$(LEVEL_SUFFIX).png
 
-$(LAYOUT_PNG): $(FLOW_DIR)/final.def $(TECH_DIR)/libs.tcl flow/picture.py
-	$(KLAYOUT) -zz -r flow/picture.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def -rd png_file=$@
+LANDING_TABLE := $(FLOW_DIR)/landings/flow/landings_$(TOP).tsv
 
-picture: final
+$(LAYOUT_PNG): $(FLOW_DIR)/final.def $(LANDING_TABLE) $(TECH_DIR)/libs.tcl flow/picture.py
+	$(KLAYOUT) -zz -r flow/picture.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def \
+	  -rd landings=$(LANDING_TABLE) -rd png_file=$@
+
+picture: ir
 	$(MAKE) $(LAYOUT_PNG)
 	$(KLAYOUT) -zz -r flow/picture.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def \
 	  -rd clock_png=$(FLOW_DIR)/clock_tree.png
@@ -347,6 +350,21 @@ GRID_COUNTS := 22 24 26 28
 
 grid-trials: ir
 	scripts/grid_trials.sh $(FINAL_DB) $(FLOW_DIR)/ir_tt.spef $(CHECKS_DIR)/grid_trials '$(GRID_COUNTS)' $(PNR_RUN)
+
+# The flow's drop fed at the landings of other stripe pitches, each with the widest stripes that
+# the pad layer's rules allow (doc/plan.rst, section Supply landings)
+LANDING_PITCHES := 12 16 20 22 24 26 28 30 32 34 36 40
+
+.PHONY: landing-trials
+landing-trials: ir
+	@rm -rf $(CHECKS_DIR)/landing_trials && mkdir -p $(CHECKS_DIR)/landing_trials
+	@for pitch in $(LANDING_PITCHES); do \
+	  python3 scripts/landings.py $(FLOW_DIR)/final.def trial $(CHECKS_DIR)/landing_trials/p$$pitch --pitch $$pitch \
+	    --width widest | tail -1 | sed 's/, written to.*//' || exit 1; \
+	done
+	CHECK_DB=$(FINAL_DB) TRIAL_SPEF=$(FLOW_DIR)/ir_tt.spef TRIAL_DIR=$(CHECKS_DIR)/landing_trials \
+	  TRIAL_PITCHES='$(LANDING_PITCHES)' $(PNR_RUN) scripts/landing_trials.tcl > $(CHECKS_DIR)/landing_trials.log 2>&1
+	@grep '^trial' $(CHECKS_DIR)/landing_trials.log
 
 # Further draws of the sign-off's DRC windows on the level's GDS, each with its own seed and
 # folder, DRC_PARALLEL at a time. A whole sign-off run draws seed 1. The windows' GDS copies go

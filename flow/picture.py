@@ -12,7 +12,9 @@ def fail(message):
 
 
 # Run as: klayout -zz -r flow/picture.py -rd tech_dir=DIR -rd def_file=DEF [-rd png_file=PNG] [-rd clock_png=PNG]
+#   [-rd landings=TSV]
 tech_dir = globals().get("tech_dir")
+landings_file = globals().get("landings")
 def_file = globals().get("def_file")
 png_file = globals().get("png_file")
 clock_png = globals().get("clock_png")
@@ -202,6 +204,8 @@ if png_file:
         "cell": ("#cfcfcf", "#cfcfcf", 0, 0),
         **{name: (colour, colour, 0, 0) for name, (prefixes, colour) in owners.items()},
         "spare islands": ("#101010", "#101010", 0, 0),
+        "VDD landings": ("#c0392b", "#c0392b", 1, 1),
+        "VSS landings": ("#1f5fbf", "#1f5fbf", 1, 1),
         "macro edge": ("#ffffff", "#8c8270", 1, 1),
         "macro pins": ("#4a4234", "#4a4234", 0, 0),
         **{name: (colour, colour, 0, 0) for name, (prefixes, colour) in ports.items()},
@@ -233,6 +237,23 @@ if png_file:
     # Spare islands, each drawn 1 um larger than its cells so that it shows at this scale
     for box in islands.values():
         shapes["spare islands"].insert(box.enlarged(1 * um, 1 * um))
+
+    # Supply landings, where the pad-layer stripes cross the M9 straps of their rail
+    landing_counts = {"VDD": 0, "VSS": 0}
+    if landings_file:
+        with open(landings_file) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle if not line.startswith("#")]
+        if not rows or rows[0][:1] != ["net"]:
+            fail(f"{landings_file} has no header")
+        columns = rows[0]
+        for row in rows[1:]:
+            fields = dict(zip(columns, row))
+            net = fields.get("net")
+            if net not in landing_counts:
+                fail(f"unreadable landing in {landings_file}: {row}")
+            box = db.DBox(*(float(fields[key]) for key in ("x0_um", "y0_um", "x1_um", "y1_um")))
+            shapes[f"{net} landings"].insert(db.Box(box * (1 / layout.dbu)))
+            landing_counts[net] += 1
 
     # Lattice macros, with the pin edge and clock corner in each orientation
     for lane, bank, trans in macros:
@@ -284,6 +305,8 @@ if png_file:
         [("strap", "M9 supply straps"), ("macro pins", "macro pin edge"), ("clocks", "macro clock pin"),
          ("spare islands", f"spare islands ({len(islands)})")],
     ]
+    if landings_file:
+        rows.append([(f"{net} landings", f"{net} landings ({count})") for net, count in landing_counts.items()])
     row = die.bottom - 13 * um
     for entries in rows:
         for column, (key, text) in enumerate(entries):

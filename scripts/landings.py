@@ -17,8 +17,8 @@ NET_VOLTS = {"VDD": 0.7, "VSS": 0.0}          # the drop stage runs at TT
 # with the widest stripes that the pad layer's rules allow there. The first VDD stripe's centre
 # lies a quarter pitch above the die's bottom edge, and each VSS stripe half a pitch above a VDD
 # stripe, so the two rails alternate evenly.
-PITCH = 22.0                                   # um between stripes of one rail
-WIDTH = 8.7                                    # um, the widest that the pad layer's rules allow at PITCH
+PITCH = 34.0                                   # um between stripes of one rail
+WIDTH = 13.3                                   # um, the widest that the pad layer's rules allow at PITCH
 
 # PAD LAYER RULES (the kit's technology LEF, layer Pad)
 PAD_MIN_WIDTH = 0.04

@@ -1,4 +1,4 @@
-include = ["signoff/color_corrector.limits.toml", "signoff/color_corrector.bumps.toml"]
+include = ["signoff/color_corrector.limits.toml", "signoff/color_corrector.landings.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = ["signoff/color_corrector_seg16.limits.toml", "signoff/color_corrector_seg16.bumps.toml"]
+include = ["signoff/color_corrector_seg16.limits.toml", "signoff/color_corrector_seg16.landings.toml"]
 design = "designs/color_corrector_seg16.json"
 patience = 3
 
