@@ -4,13 +4,10 @@ import re
 import sys
 from pathlib import Path
 
-from landing_currents import Unreadable, feed_points, read_landings
+from landing_currents import NET_SIGNS, SUPPLY_LAYER, TOTAL_TOLERANCE, Unreadable, feed_points, read_landings
 
 NET_VOLTS = {"VDD": 0.7, "VSS": 0.0}           # the drop stage runs at TT
-NET_SIGNS = {"VDD": 1, "VSS": -1}              # a sink draws current from VDD and returns it to VSS
-SUPPLY_LAYER = "M9"
 UNITS_PER_UM = 1000                            # the block's database unit, in which the router names nodes
-TOTAL_TOLERANCE = 0.01
 VOLTS_TOLERANCE = 1e-6
 NODE = re.compile(r"Node_(\w+?)_(-?\d+)_(-?\d+)$")
 
