@@ -50,7 +50,7 @@ include tools/tools.mk
 -include tb/bench.mk
 
 .PHONY: all tech synth units floorplan pdn scan_swap global_place scan_stitch spares place cts grt route \
-  eco spare_swap final ir views picture equivalence ci-flow check-floorplan check-floorplan-flipped \
+  eco spare_swap final ir supply_deck views picture equivalence ci-flow check-floorplan check-floorplan-flipped \
   check-floorplan-unchained clean
 
 all: place
@@ -160,6 +160,12 @@ ir: final
 	  && $(PNR_RUN) flow/ir_drop.tcl)
 	@grep '^ir:' $(LOGS)/ir.log
 
+# Each rail's current at every landing and its network as a SPICE deck, fed at the landings
+supply_deck: ir
+	$(call stage,supply_deck,$(FLOW_DIR)/final.def flow/supply_deck.tcl scripts/landing_currents.py $(LANDINGS) \
+	  $(FLOW_COMMON),LANDINGS_ROOT=$(FLOW_DIR)/landings $(PNR_RUN) flow/supply_deck.tcl)
+	@grep '^supply deck:' $(LOGS)/supply_deck.log
+
 # Each corner's Liberty view is written in a session that reads that corner alone.
 VIEW_INPUTS := $(FLOW_DIR)/final.def flow/views.tcl $(FLOW_COMMON)
 
@@ -178,7 +184,11 @@ HANDOFF_VIEWS := $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc \
 
 .PHONY: handoff handoff-folder
 
-handoff-folder: views
+# The landing currents at the workload come from the level's last sign-off run.
+SIGNOFF_IR := build/signoff/$(TOP)/ir
+SUPPLY_VOLTS := 0.7
+
+handoff-folder: views supply_deck
 	$(call stage,handoff_func,$(HANDOFF_INPUTS),{ HANDOFF_MODE=func HANDOFF_STEP=write $(PNR_RUN) flow/handoff.tcl \
 	  && HANDOFF_MODE=func HANDOFF_STEP=read $(PNR_RUN) flow/handoff.tcl; })
 	$(call stage,handoff_shift,$(HANDOFF_INPUTS),{ HANDOFF_MODE=shift HANDOFF_STEP=write $(PNR_RUN) flow/handoff.tcl \
@@ -191,6 +201,17 @@ handoff-folder: views
 	cp $(FLOW_DIR)/spare_list.tsv $(HANDOFF_DIR)/$(TOP)_spares.tsv
 	cp $(TECH_DIR)/*.tcl $(TECH_MARGINS) $(HANDOFF_DIR)/tech
 	cp runs/correlation-*.rst $(HANDOFF_DIR)/runs
+	@mkdir -p $(HANDOFF_DIR)/supply
+	cp $(LANDING_TABLE) $(HANDOFF_DIR)/supply/$(TOP)_landings.tsv
+	@for net in VDD VSS; do \
+	  cp $(FLOW_DIR)/supply_landings_$$net.tsv $(HANDOFF_DIR)/supply/$(TOP)_landing_currents_flow_$$net.tsv || exit 1; \
+	  gzip -c $(FLOW_DIR)/supply_$$net.sp > $(HANDOFF_DIR)/supply/$(TOP)_supply_$$net.sp.gz || exit 1; \
+	  watts=$$(sed -n 's/^Total power *: *//p' $(SIGNOFF_IR)/$$net.log | head -1); \
+	  [ -n "$$watts" ] || { echo "handoff: no sign-off drop run of $$net in $(SIGNOFF_IR)"; exit 1; }; \
+	  python3 scripts/landing_currents.py $(SIGNOFF_IR)/$$net.current.csv $$net --landings $(LANDING_TABLE) \
+	    --total-ma $$(python3 -c "print(1000 * float('$${watts% W}') / $(SUPPLY_VOLTS))") \
+	    --out $(HANDOFF_DIR)/supply/$(TOP)_landing_currents_signoff_$$net.tsv || exit 1; \
+	done
 	@{ echo "commit $$(git rev-parse HEAD)"; \
 	  changes=$$(git status --porcelain | wc -l); \
 	  if [ $$changes -eq 0 ]; then echo "work tree clean"; else echo "work tree modified ($$changes paths)"; fi; \
@@ -200,7 +221,7 @@ handoff-folder: views
 	@cat $(HANDOFF_DIR)/MANIFEST
 
 handoff: handoff-folder
-	@$(MAKE) --no-print-directory -k -o final -o handoff-folder check-view_lef check-view_liberty
+	@$(MAKE) --no-print-directory -k -o final -o handoff-folder check-view_lef check-view_liberty check-supply_deck
 
 LAYOUT_PNG := doc/layout$(LEVEL_SUFFIX).png
 
@@ -412,7 +433,7 @@ check-route_equivalence: final
 	  || echo "route_equivalence: FAIL no proof that $(FINAL_NETLIST) with its spares open equals the RTL")
 
 # The hand-off views against the routed layout. make handoff runs these two, make signoff does not.
-.PHONY: check-view_lef check-view_liberty
+.PHONY: check-view_lef check-view_liberty check-supply_deck
 
 check-view_lef: handoff-folder
 	$(call own_check,view_lef,python3 scripts/check_view_lef.py $(HANDOFF_DIR)/$(TOP).lef $(FLOW_DIR)/final.def)
@@ -420,6 +441,14 @@ check-view_lef: handoff-folder
 check-view_liberty: handoff-folder
 	$(call own_check,view_liberty,CHECK_DB=$(FINAL_DB) CHECK_THREADS=$(THREADS) python3 scripts/check_view_liberty.py \
 	  '$(PNR_RUN)' $(HANDOFF_DIR) $(CHECKS_DIR)/view_liberty)
+
+# Each rail's deck against its landings and the power that the stage reported
+check-supply_deck: supply_deck
+	$(call own_check,supply_deck,ok=1; for net in VDD VSS; do \
+	  milliwatts=$$(sed -n "s/^supply deck: $$net .* power \([0-9.]*\) mW.*/\1/p" $(LOGS)/supply_deck.log); \
+	  python3 scripts/check_supply_deck.py $(FLOW_DIR)/supply_$$net.sp $$net --landings $(LANDING_TABLE) \
+	    --total-ma $$(python3 -c "print(float('$$milliwatts') / $(SUPPLY_VOLTS))") || ok=0; \
+	done; [ $$ok = 1 ])
 
 # BAD INPUTS OF THE OWN CHECKS
 # Each check must fail on its bad input from tests/cases/, and the slack comparisons must also
@@ -433,7 +462,11 @@ define fault
 	else echo "$(2): NOT $(4) ($(FAULTS_DIR)/$(2).log)"; exit 1; fi
 endef
 
-own-check-faults: final views
+# The total that a rail's deck must draw, in mA, from the supply deck stage's log
+deck_total = $$(python3 -c "print(float('$$(sed -n 's/^supply deck: $(1) .* power \([0-9.]*\) mW.*/\1/p' \
+  $(LOGS)/supply_deck.log)') / $(SUPPLY_VOLTS))")
+
+own-check-faults: final views supply_deck
 	$(call fault,scan_flush,scan_gate_off,sed -f tests/cases/scan_gate_off.sed $(FINAL_NETLIST) \
 	  > $(FAULTS_DIR)/scan_gate_off.v && scripts/scan_flush.sh $(FAULTS_DIR)/scan_gate_off.v $(SCAN_CHAINS) \
 	  $(FAULTS_DIR)/scan_gate_off $(CHECK_SIM),FAIL)
@@ -479,6 +512,12 @@ own-check-faults: final views
 	$(call fault,clock_insertion,unclocked_flop,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) \
 	  CHECK_FLOP='$(HIER)u_lane0.u_clip.valid_stage[1]' $(PNR_RUN) tests/cases/unclocked_flop.tcl \
 	  && CHECK_DB=$(FAULTS_DIR)/tests/unclocked_flop.odb CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) scripts/check_insertion.tcl,FAIL)
+	$(call fault,supply_deck,unfed_point,awk -v size=1600 -f tests/cases/unfed_point.awk $(FLOW_DIR)/supply_VDD.sp \
+	  > $(FAULTS_DIR)/unfed_point.sp && python3 scripts/check_supply_deck.py $(FAULTS_DIR)/unfed_point.sp VDD \
+	  --landings $(LANDING_TABLE) --total-ma $(call deck_total,VDD),FAIL)
+	$(call fault,supply_deck,scaled_sinks,awk -f tests/cases/scaled_sinks.awk $(FLOW_DIR)/supply_VSS.sp \
+	  > $(FAULTS_DIR)/scaled_sinks.sp && python3 scripts/check_supply_deck.py $(FAULTS_DIR)/scaled_sinks.sp VSS \
+	  --landings $(LANDING_TABLE) --total-ma $(call deck_total,VSS),FAIL)
 	$(call fault,view_lef,shifted_pin,awk -v 'pin=vid_out_tdata[3]' -f tests/cases/shifted_pin.awk \
 	  $(FLOW_DIR)/views/$(TOP).lef > $(FAULTS_DIR)/shifted_pin.lef \
 	  && python3 scripts/check_view_lef.py $(FAULTS_DIR)/shifted_pin.lef $(FLOW_DIR)/final.def,FAIL)

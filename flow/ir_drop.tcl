@@ -38,8 +38,7 @@ foreach net {VDD VSS} {
   set sources [file join $build_dir landings_$net.csv]
   exec grep -v {^#} [file join $build_dir landings flow landings_${top_module}_$net.csv] > $sources
   sta::with_output_to_variable output {
-    analyze_power_grid -net $net -vsrc $sources -voltage_file [file join $build_dir ir_$net.csv] \
-      -enable_em -em_outfile [file join $build_dir ir_current_$net.csv]
+    analyze_power_grid -net $net -vsrc $sources -voltage_file [file join $build_dir ir_$net.csv]
   }
   puts $output
   if {![regexp {Percentage drop\s*:\s*(\S+)} $output -> percent]} { error "no drop reported for $net fed at its landings" }
