@@ -209,3 +209,71 @@ layer capacitance fitted over all nets (doc/plan.rst, section Respin: spare cell
        levels on which every flow result and own check passes.
      - runs/clock-gate-trace.rst (the endpoint before and after the mend); runs/grid-count.rst (in-place trials at 22
        to 30 sets, and both levels' complete layouts at 25 sets with drop, stage margins and RC correlation)
+
+
+Review of the corrective release
+--------------------------------
+
+Cases CR-1 to CR-5 concern release 1.2.1, which judges the drop at the block's landings, gives the spare islands
+production masters and adds a cell-list check (doc/plan.rst, section Corrective release).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - Feeding every M9 strap along its whole length is too kind: the abstract LEF blocks M1 to M9, so the chip
+       reaches a strap only where a pad-layer stripe crosses it, through V9, and the mesh's resistance between those
+       points is hidden.
+     - high
+     - The block states horizontal pad-layer stripes of each rail, 13.3 um wide every 34 um, with V9 at each crossing
+       of a strap of the same net. ``scripts/landings.py`` writes the points from the final DEF, sign-off feeds them
+       as ``power.sources`` and the flow's drop stage feeds the same points and fails above 1.8%. The pitch is the
+       coarsest that keeps the stage within 1.8% on both levels, which needed 30 M5 strap sets on both levels and the
+       derivative's M9 mesh on the base.
+     - runs/landings.rst (the pitch and grid trials); ``make ir`` on route-13 and seg16-10; the drop of the sign-off
+       runs of release 1.2.1 (runs/signoff-12.rst)
+   * - CR-2
+     - The chip cannot design its feed from each strap's total current: it needs the current at each point where it
+       lands, and the power that the figure assumes.
+     - medium
+     - The integration notes give the landing pattern as a requirement on the chip, the current at each landing per
+       rail at the sign-off's workload and at the flow's default activity, and the 2% as the block's, measured from its
+       landings. The hand-off carries the landing table, both landing-current tables and each rail's network as a
+       SPICE deck.
+     - ``make handoff`` on both levels with ``check-supply_deck`` (deck present, sinks drawing the stage's current within
+       1%, a source at every landing point), and the bad decks ``unfed_point`` and ``scaled_sinks`` of
+       ``make own-check-faults``; landing currents that add up to each rail's total within 1% (runs/release-1.2.1.rst)
+   * - CR-3
+     - A DFFHQNx1 spare flop has no SI or SE, so a change that takes one leaves a functional flop on no chain, and the
+       islands hold no clock-legal inverter.
+     - high
+     - The spare flops are SDFHx1 with D, SI, SE and the clock tied, the INVx3 pair is INVx4, and a cell counts as a
+       spare while all its inputs are tied and its outputs open. The scan, insertion and equivalence checks leave out
+       exactly the listed cells that are still spares by that rule.
+     - the ECO steps of ``make own-check-faults`` on a copy of the final database: a spare flop connected and unclocked
+       fails the scan and insertion checks, clocked from a ``clk`` leaf it fails the scan check, spliced into a
+       ``clk`` chain it passes both
+   * - CR-4
+     - A cell-list check against the layout's list alone would fail every RVT hold buffer, a clock trace that stops at
+       the clock gates would miss a weak buffer below one, a tie net taken as a clock net would fail every island, and
+       judging only buffers would pass a spare gate wired into a clock.
+     - high
+     - The own check ``cell_list`` on the final database allows RVT only for the hold buffers and physical-only cells
+       by LEF class, traces ``clk`` and ``ring_clk`` from the ports through buffers, inverters and CLK to GCLK, and
+       fails on any other load on a clock net but a gate's CLK, a flop's clock pin and a macro's clock pin.
+     - ``make own-check-faults``: ``xp33_spare``, ``x2_below_gate`` and ``spare_on_clock`` fail; the check fails on
+       release 1.2's layouts on exactly their 408 and 441 xp33 spare gates and passes on route-13 and seg16-10
+   * - CR-5
+     - A new layout is a new draw on margins thinner than the spread between draws.
+     - medium
+     - The drop stage fails above the 1.8% rule. The spares are swapped in place on the routed layout, which moves only
+       the spares and their tie nets. A drop that missed on a new draw of the base was traced to the rails and M5
+       straps under the dense band and mended on both levels by the strap count, and each new layout is judged on
+       every figure against route-11 and seg16-8.
+     - runs/route-13.rst (before-and-after table of both levels); runs/landings.rst

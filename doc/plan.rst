@@ -398,12 +398,12 @@ Power grid
 ~~~~~~~~~~
 
 The flow's own drop stage (``make ir``) times the block at the timer's default activity, about 2.6 times the
-workload's logic power, with each macro at 2.0 mW, and feeds each rail from 70 um bumps on a 140 um grid, one in three
-on each net. On the base it reads 2.02% on VSS (route-8). The worst nodes of every layout lie in clusters of full
+workload's logic power, with each macro at 2.0 mW, and feeds each rail at every M9 strap. On the base it reads 2.02%
+on VSS (route-8). The worst nodes of every layout lie in clusters of full
 adders within a few um of the lattice's west edge, at about ten times the mean drop of all cells (15.2 against 0.95 mV
 on seg16-3).
 
-Two readings place that drop. Fed from every M9 strap in place of the bumps, the worst node reads the same, so the
+Two readings place that drop. Fed from every M9 strap or from a few points, the worst node reads the same, so the
 drop lies below the mesh. With the grid rebuilt in place on seg16-3's placement and analyzed again, doubling the M9
 sets moves it by 0.4 mV and doubling the M5 straps by 6.2 mV (runs/seg16-3.rst). Each row's M1 and M2 rails reach
 M8 only through the M5 straps (0.12 um, two nets a set) and their stacks of five rows of cuts to M8, which the deck's
@@ -515,12 +515,8 @@ base and 1.53% and 1.52% on the derivative, with every other flow result and own
 signoff-9). M5's use by the
 straps and by signal wire on the final layouts is given in runs/grid-count.rst.
 
-The stage feeds each rail at the block's supply pins, its M9 straps, since the router feeds a net at its pins whatever
-source model is set. Sign-off feeds each rail from the bump plan of the level instead: 70 um bumps on a 140 um grid,
-one third of them on VDD and one third on VSS (scripts/bump_plan.py, runs/bump-plan.rst). The block asks the chip for
-a registration on that grid that puts the bump rows on the macro rows and both VDD bumps over the lattice, which draws
-about four fifths of the power. Only one of each level's two VSS bumps can then lie over the lattice. With every mesh
-that the deck allows, the drop stays over 2% on both rails of both levels, most on VSS.
+The stage fed each rail at the block's supply pins, its M9 straps, along their whole length. Release 1.2.1 replaces
+that feed by the block's landings (section Corrective release).
 
 Wire RC
 ~~~~~~~
@@ -536,6 +532,78 @@ read the longer nets about 7% light.
 The stage margin table was checked again with these values. The base's synthesis and floorplan rows rose to 225 ps,
 and every other row held (tech/README.rst, section Stage margins). The base takes the derivative's hold margins after
 the tree (16, 14 and 12 ps), so that hold at FF keeps the 4 to 6 ps that flat chip timing can take.
+
+Corrective release: landings and production spares
+---------------------------------------------------
+
+Release 1.2.1 corrects release 1.2 on the same RTL, outlines, pin plans, layer values, clocks, budgets and modes: the
+drop is judged at the landings that the block states, the spare islands take cells of the production list, and an own
+check reads the final cell list. Release 1.2's bump plan, 70 um bumps on a 140 um grid, was the router's default bump
+model and no chip's, and it is withdrawn.
+
+Supply landings
+~~~~~~~~~~~~~~~
+
+The chip reaches the block's M9 straps only from the pad layer, which runs horizontally above M9, through V9, since
+the abstract LEF blocks M1 to M9. The block therefore states its landings as part of its interface:
+
+- horizontal pad-layer stripes of each rail, 13.3 um wide at a pitch of 34 um on each rail;
+- the first VDD stripe centred 8.5 um above the die's bottom edge, and each VSS stripe 17 um above a VDD stripe;
+- V9 at every crossing of a stripe with an M9 strap of the same net, which is a landing.
+
+``scripts/landings.py`` writes the landings from the final DEF: the sign-off's ``power.sources``
+(``signoff/<top>.landings.toml``), the router's source files and a table of every landing with its box. The flow's
+drop stage writes them again from its own DEF, fails unless they are the sign-off's points, feeds each rail there and
+fails above 1.8%. The requirement's 2% per rail is the block's, measured from its landings. What the chip's own grid
+drops above them is the chip's to budget, and the integration notes give it the landing currents and the block's
+supply network as a SPICE deck of each rail (doc/integration.rst, section Supplies).
+
+The stripes keep the pad layer's rules: 2 um between stripes under 12 um wide and 3 um between wider ones, and a
+density of 20 to 80% in every 100 um window. The pitch is the coarsest that keeps the flow's stage, at the timer's
+default activity, within 1.8% on both rails of both levels, each pitch taken with the widest stripes that the rules
+allow there (``make landing-trials``, runs/landings.rst). Fed at the landings, release 1.2's grid missed that rule on
+the base at every legal stripe, 1.81% on VSS at best, and a second draw of the base read 1.87% even fed along every
+strap. The drop sits in the rails and the M5 straps under the dense band between the macro rows, so both levels take
+30 M5 strap sets a pair period, and the base takes the derivative's mesh of 8 M9 sets, which carries no signal. On
+the final layouts:
+
+========= ============ ============ ============ ============
+Pitch     Base VDD     Base VSS     Deriv. VDD   Deriv. VSS
+========= ============ ============ ============ ============
+12 um     1.60%        1.50%        1.35%        1.36%
+22 um     1.61%        1.56%        1.38%        1.38%
+30 um     1.76%        1.67%        1.45%        1.50%
+34 um     1.72%        1.60%        1.47%        1.54%
+36 um     1.83%        1.75%        1.53%        1.57%
+========= ============ ============ ============ ============
+
+At 36 um the base's VDD reads 1.83%, so the landings take 34 um, where every finer pitch tried also passes. The
+figures do not rise evenly with the pitch, since the stripes' place against the worst cluster moves with it.
+
+Spare cells
+~~~~~~~~~~~
+
+Every island's cell comes from the production list. On the routed layout, NAND3xp33, NOR2xp33 and NOR3xp33 become
+NAND3x1, NOR2xp67 and NOR3x1, the INVx3 pair becomes INVx4, which the clock cell list holds, and the plain spare
+flops become SDFHx1 with D, SI, SE and the clock tied low, so that a change that takes a flop also splices it into a
+chain of its own domain by metal alone. The flow's spare swap stage makes the change in place after the ECO: only the
+spares move, to the nearest free sites, and only their tie nets are routed again (flow/spare_swap.tcl). The islands
+keep their 21 um pitch, and the new masters add 0.38 um2 an island (331 um2 on the base and 358 um2 on the
+derivative).
+
+A cell is a spare while all its inputs are tied and its outputs are open. The checks that count flops leave out
+exactly the listed cells that are still spares by that rule, so a listed flop that a change has connected is judged as
+a functional flop, clocked and on a chain of its domain.
+
+Cell list
+~~~~~~~~~
+
+The own check ``cell_list`` reads the final database with the spares in. It fails on any instance whose master the
+layout's dont-use list removes (the xp33 cells, flops without a scan twin, other sequential cells, RVT and the delay
+cells), with RVT allowed only for the hold buffers and the physical-only cells known by their LEF class. It traces
+``clk`` and ``ring_clk`` through buffers, inverters and clock gates (CLK to GCLK) to the sinks, and fails on a buffer
+or inverter there that is not a clock cell of x4 or more, and on any other cell with an input on a clock net but a
+clock gate's CLK, a flop's clock pin and a macro's clock pin.
 
 Verification
 ------------
