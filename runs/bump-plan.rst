@@ -1,13 +1,16 @@
-Bump plan: both drop analyses fed from the chip's bumps
-=======================================================
+Bump plan: the drop fed from the router's default bump model
+===========================================================
 
-The chip feeds each block from 70 um bumps on a 140 um grid, and one bump in three carries each supply net. Until
-now neither drop analysis modelled that. Sign-off held every M9 strap at the supply along its whole length, and the
-flow's drop stage did the same, as shown below. Each level now has a bump plan, written by ``scripts/bump_plan.py``
-from the die and the M9 supply pins of the level's final DEF. Sign-off reads its points from
-``signoff/<top>.bumps.toml``, which each configuration takes as a second include. The flow's stage still judges the
-block's own grid fed at its M9 pins, on which the M5 strap count is chosen (runs/grid-count.rst), and then reads the
-drop again fed from the same points, ``flow/bumps_<top>_VDD.csv`` and ``flow/bumps_<top>_VSS.csv``, for the record::
+The router's default bump model feeds a block from 70 um bumps on a 140 um grid. Release 1.2 read that model as the
+chip's feed, with one bump in three carrying each supply net, and sign-off judged the drop fed from it. No requirement
+gives a bump plan, so that reading is withdrawn: release 1.2.1 judges the drop at the block's own landings
+(runs/landings.rst), and the figures below stay only as a sensitivity of the drop to that model, judged by nothing.
+Until release 1.2, sign-off held every M9 strap at the supply along its whole length, and the flow's drop stage did
+the same, as shown below. Each level had a bump plan, written by ``scripts/bump_plan.py`` from the die and the M9
+supply pins of the level's final DEF. Sign-off read its points from ``signoff/<top>.bumps.toml``, which each
+configuration took as a second include, and the flow's stage read the drop again fed from the same points,
+``flow/bumps_<top>_VDD.csv`` and ``flow/bumps_<top>_VSS.csv``. Both files are gone from release 1.2.1 and are
+written again by::
 
     python3 scripts/bump_plan.py build/flow/final.def route-8
     python3 scripts/bump_plan.py build/seg16/flow/final.def seg16-4

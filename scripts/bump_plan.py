@@ -6,7 +6,8 @@ from pathlib import Path
 from pin_map import Unreadable, read_pins
 
 # BUMP GRID
-# The chip's 70 um bumps on a 140 um grid. By default the first bump's centre lies half a pitch
+# The router's default bump model, 70 um bumps on a 140 um grid, which describes no chip and serves
+# only as a sensitivity of the drop. By default the first bump's centre lies half a pitch
 # in from the die's south-west corner, which is where the router's own bump model puts it, and
 # --origin moves the grid. A bump is kept while its centre lies on the die.
 BUMP_PITCH = 140.0
