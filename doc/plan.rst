@@ -588,8 +588,9 @@ NAND3x1, NOR2xp67 and NOR3x1, the INVx3 pair becomes INVx4, which the clock cell
 flops become SDFHx1 with D, SI, SE and the clock tied low, so that a change that takes a flop also splices it into a
 chain of its own domain by metal alone. The flow's spare swap stage makes the change in place after the ECO: only the
 spares move, to the nearest free sites, and only their tie nets are routed again (flow/spare_swap.tcl). The islands
-keep their 21 um pitch, and the new masters add 0.38 um2 an island (331 um2 on the base and 358 um2 on the
-derivative).
+keep their 21 um pitch, and the new masters add 0.38 um2 an island: 331 um2 on the base and 358 um2 on the
+derivative, 1.9% and 1.6% of the routed cell area, where the respin planned about 1.5%. The islands were not thinned
+to hold that share, since each kind of cell in them is one that a metal-only change may need.
 
 A cell is a spare while all its inputs are tied and its outputs are open. The checks that count flops leave out
 exactly the listed cells that are still spares by that rule, so a listed flop that a change has connected is judged as
