@@ -144,6 +144,42 @@ proc check_vt_share {stage} {
   }
 }
 
+# NETS
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Inversion of a buffer or inverter, or "" for any other cell.
+proc inversion {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} { return 0 }
+  if {[regexp {^(INV|CKINV)} $master]} { return 1 }
+  return ""
+}
+
+# The clock port that reaches a pin through buffers, inverters and clock gates, or "" where the
+# trace ends on any other cell.
+proc clock_source {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[inversion $inst] ne ""} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+}
+
 # SPARE CELLS
 # The spare list that the spares stage writes, as a dict of cell name and master. Checks that
 # count flops leave out exactly these, and each spare flop must still have its clock tied low.

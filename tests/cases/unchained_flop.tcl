@@ -5,13 +5,6 @@ source [file join [file dirname [info script]] .. .. flow common.tcl]
 read_db [file join $::env(BUILD_DIR) place.odb]
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
 # Back from scan_out[0] through the port's buffers to the flop that ends the chain.
 set load [$block findBTerm "scan_out\[0\]"]
 set net [$load getNet]
