@@ -181,15 +181,16 @@ proc clock_source {iterm} {
 }
 
 # SPARE CELLS
-# The spare list that the spares stage writes, as a dict of cell name and master. Checks that
-# count flops leave out exactly these, and each spare flop must still have its clock tied low.
+# The spare list as a dict of cell name and master: the spares stage's list for the placed
+# design, or the final stage's, with each cell's orientation, where CHECK_SPARES names it.
 proc spare_list {} {
   set path [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : [file join $::build_dir spares.tsv]}]
   if {![file exists $path]} { error "no spare list at $path" }
   set handle [open $path]
   set lines [split [string trim [read $handle]] "\n"]
   close $handle
-  if {[lindex $lines 0] ne "cell\tmaster\tisland\tx_um\ty_um"} { error "spare list $path has no header" }
+  set columns "cell\tmaster\tisland\tx_um\ty_um"
+  if {[lindex $lines 0] ni [list $columns "$columns\torient"]} { error "spare list $path has no header" }
   set spares [dict create]
   foreach line [lrange $lines 1 end] {
     lassign [split $line "\t"] name master
@@ -198,32 +199,79 @@ proc spare_list {} {
   return $spares
 }
 
-proc tied_low {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} {
-      return [string match TIELO* [[[$driver getInst] getMaster] getName]]
-    }
-  }
-  return 0
+proc tie_cell {inst} {
+  regexp {^TIE(LO|HI)} [[$inst getMaster] getName]
 }
 
-# Spare flops of the database, each checked against the list: still a plain flop with its
-# clock and data tied low. A listed cell that is missing or changed is an error.
-proc spare_flops {block} {
-  set flops [dict create]
+# A tie net is driven by tie cells alone and reaches no port.
+proc tie_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {![tie_cell [$iterm getInst]]} { return 0 }
+    incr drivers
+  }
+  return [expr {$drivers > 0}]
+}
+
+# Every input on a tie net and every output open, with no net or alone on its net
+proc unused_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set term [$iterm getMTerm]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    switch [$term getIoType] {
+      INPUT {
+        if {![tie_net $net]} { return 0 }
+      }
+      OUTPUT {
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} { return 0 }
+      }
+      default { return 0 }
+    }
+  }
+  return 1
+}
+
+# Listed cells that are still unused, as a dict of name and instance, or only the flops among
+# them with kind "flops". A cell that an ECO has connected is no spare, so the checks count it
+# as functional. A listed cell that is missing or has another master is an error.
+proc spare_cells {block {kind all}} {
+  set spares [dict create]
+  set ties {}
   dict for {name master} [spare_list] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "spare $name of the list is not in the design" }
     if {[[$inst getMaster] getName] ne $master} { error "spare $name is [[$inst getMaster] getName], listed as $master" }
-    set cell [$inst getMaster]
-    if {![$cell isSequential] || [string match ICG* $master]} continue
-    if {[string match SDF* $master]} { error "spare flop $name is a scan flop" }
-    foreach pin {CLK D} {
-      if {![tied_low [$inst findITerm $pin]]} { error "spare flop $name has its $pin pin on a net that no tie cell drives" }
+    if {[tie_cell $inst]} {
+      lappend ties $inst
+    } elseif {[unused_cell $inst]} {
+      dict set spares $name $inst
     }
-    dict set flops $name $inst
   }
-  return $flops
+
+  # A tie cell drives the spares' inputs, so it is judged after them. It stays a spare while
+  # every other pin on its net belongs to a spare.
+  foreach inst $ties {
+    set unused 1
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]]} { set unused 0 }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name ne [$inst getName] && ![dict exists $spares $other_name]} { set unused 0 }
+      }
+    }
+    if {$unused} { dict set spares [$inst getName] $inst }
+  }
+
+  if {$kind eq "flops"} {
+    set spares [dict filter $spares script {name inst} {
+      expr {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]}
+    }]
+  }
+  return $spares
 }

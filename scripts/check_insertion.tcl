@@ -62,9 +62,9 @@ if {$routed} {
 # SINKS
 # The insertion delay is the latest rising arrival at a flop or macro clock pin, with the late
 # derate. Every flop and macro must be clocked, so a sink that lost its clock cannot drop out unseen.
-# The spare flops are left out, because their clocks stay tied low until a metal-only change
-# takes one, and each must still be a listed spare with its clock tied.
-if {[catch {spare_flops $block} spares]} { result 0 $spares }
+# The listed flops that are still unused are left out, because their clocks stay tied low until
+# a metal-only change takes one. A spare flop that has been connected must be clocked.
+if {[catch {spare_cells $block flops} spares]} { result 0 $spares }
 set sinks [all_registers -clock clk -clock_pins]
 set clocked [expr {[llength $sinks] + [llength [all_registers -clock ring_clk -clock_pins]]}]
 set sequential 0

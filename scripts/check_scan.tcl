@@ -42,9 +42,9 @@ proc chain_loads {net {parity 0} {depth 0}} {
   return $loads
 }
 
-# Every flop but the listed spares is a scan flop. The spares are plain flops placed after the
-# stitch with their clocks tied, so they are on no chain by design.
-if {[catch {spare_flops $block} spares]} {
+# Every flop is a scan flop on a chain of its domain, except the listed flops that are still
+# unused. A spare flop that an ECO has connected counts as a functional flop.
+if {[catch {spare_cells $block flops} spares]} {
   result 0 $spares
   set spares {}
 }
@@ -53,13 +53,14 @@ set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {[dict exists $spares [$inst getName]]} continue
   if {[string match SDF* [$master getName]]} {
     dict set scan_flops [$inst getName] 0
-  } elseif {![dict exists $spares [$inst getName]]} {
+  } else {
     lappend plain_flops [$inst getName]
   }
 }
-result [expr {![llength $plain_flops]}] "[llength $plain_flops] flops that are neither scan flops nor listed spares\
+result [expr {![llength $plain_flops]}] "[llength $plain_flops] flops that are neither scan flops nor unused spares\
   [lrange $plain_flops 0 4], [dict size $spares] spare flops left out"
 set core_chains [constraint_scan_split]
 set lengths [dict create clk {} ring_clk {}]
@@ -88,6 +89,10 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     }
     if {$kind eq "port"} {
       if {$object ne $scan_out} { lappend chain_faults "chain $index ends on [$object getName]" }
+      break
+    }
+    if {![dict exists $scan_flops [$object getName]]} {
+      lappend chain_faults "chain $index reaches [$object getName], which is no scan flop or an unused spare"
       break
     }
     if {[dict get $scan_flops [$object getName]]} {
@@ -155,5 +160,5 @@ if {$scan_alone} {
     exit 1
   }
   puts "scan_chains: PASS [dict size $scan_flops] scan flops on $scan_chains chains of their domains,\
-    [dict size $spares] spare flops left out"
+    [dict size $spares] unused spare flops left out"
 }
