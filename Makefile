@@ -249,7 +249,7 @@ FAULTS_DIR := $(CHECKS_DIR)/faults
 FINAL_DB := $(FLOW_DIR)/final.odb
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.tsv
-SPARE_LIST := $(FLOW_DIR)/spares.tsv
+SPARE_LIST := $(FLOW_DIR)/spare_list.tsv
 OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix rc_correlation stage_margins route_equivalence
 SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 
@@ -295,8 +295,8 @@ check-reset_x: final
 	$(call own_check,reset_x,scripts/reset_x.sh $(FINAL_NETLIST) $(CHECKS_DIR)/reset_x $(CHECK_SIM))
 
 check-clock_insertion: final
-	$(call own_check,clock_insertion,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/clock_insertion \
-	  $(PNR_RUN) scripts/check_insertion.tcl)
+	$(call own_check,clock_insertion,CHECK_DB=$(FINAL_DB) CHECK_SPARES=$(SPARE_LIST) \
+	  CHECK_OUT=$(CHECKS_DIR)/clock_insertion $(PNR_RUN) scripts/check_insertion.tcl)
 
 check-utilization: final
 	$(call own_check,utilization,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_utilization.tcl)
@@ -369,17 +369,18 @@ integration-figures: final
 check-stage_margins: check-slacks
 	$(call own_check,stage_margins,python3 scripts/compare_slacks.py margins $(CHECKS_DIR)/slacks $(TECH_MARGINS))
 
-# The proof runs on a copy of the netlist with the listed spares left open (scripts/strip_spares.py).
+# The proof runs on a copy of the netlist without the listed cells that are still unused
+# (scripts/strip_spares.py).
 # $(call open_spares_proof,NETLIST,WORK)
-open_spares_proof = python3 scripts/strip_spares.py $(SPARE_LIST) $(1) $(2)/open_spares.v \
+open_spares_proof = python3 scripts/strip_spares.py $(TECH_DIR) $(SPARE_LIST) $(1) $(2)/open_spares.v \
   && $(EQUIV_RUN) $(TECH_DIR) $(2)/open_spares.v $(SYNTH_DIR)/stages $(2)/proof $(RTL_FILES)
 
 check-route_equivalence: final
 	$(call own_check,route_equivalence,mkdir -p $(CHECKS_DIR)/equivalence \
 	  && $(call open_spares_proof,$(FINAL_NETLIST),$(CHECKS_DIR)/equivalence) \
-	  && echo "route_equivalence: PASS $(FINAL_NETLIST) with its $$(tail -n +2 $(SPARE_LIST) | wc -l) spare cells open\
-	    proved equal to the RTL with scan_en at 0" \
-	  || echo "route_equivalence: FAIL no proof that $(FINAL_NETLIST) with its spares open equals the RTL")
+	  && echo "route_equivalence: PASS $(FINAL_NETLIST) without its unused spare cells proved equal to the RTL\
+	    with scan_en at 0" \
+	  || echo "route_equivalence: FAIL no proof that $(FINAL_NETLIST) without its unused spare cells equals the RTL")
 
 # The hand-off views against the routed layout. make handoff runs these two, make signoff does not.
 .PHONY: check-view_lef check-view_liberty
@@ -440,7 +441,8 @@ own-check-faults: final views
 	  && echo "route_equivalence: PASS" || echo "route_equivalence: FAIL",FAIL)
 	$(call fault,clock_insertion,unclocked_flop,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) \
 	  CHECK_FLOP='$(HIER)u_lane0.u_clip.valid_stage[1]' $(PNR_RUN) tests/cases/unclocked_flop.tcl \
-	  && CHECK_DB=$(FAULTS_DIR)/tests/unclocked_flop.odb CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) scripts/check_insertion.tcl,FAIL)
+	  && CHECK_DB=$(FAULTS_DIR)/tests/unclocked_flop.odb CHECK_SPARES=$(SPARE_LIST) CHECK_OUT=$(FAULTS_DIR) \
+	  $(PNR_RUN) scripts/check_insertion.tcl,FAIL)
 	$(call fault,view_lef,shifted_pin,awk -v 'pin=vid_out_tdata[3]' -f tests/cases/shifted_pin.awk \
 	  $(FLOW_DIR)/views/$(TOP).lef > $(FAULTS_DIR)/shifted_pin.lef \
 	  && python3 scripts/check_view_lef.py $(FAULTS_DIR)/shifted_pin.lef $(FLOW_DIR)/final.def,FAIL)
