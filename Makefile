@@ -394,17 +394,44 @@ check-view_liberty: handoff-folder
 
 # BAD INPUTS OF THE OWN CHECKS
 # Each check must fail on its bad input from tests/cases/, and the slack comparisons must also
-# pass on a case that meets them.
-# $(call fault,KEY,NAME,COMMAND,EXPECTED)
+# pass on a case that meets them. Where TEXT is given, the result line must also hold it.
+# $(call fault,KEY,NAME,COMMAND,EXPECTED[,TEXT])
 define fault
 	@mkdir -p $(FAULTS_DIR)
 	@{ $(3); } > $(FAULTS_DIR)/$(2).log 2>&1; \
 	line=$$(grep -E '^$(1): (PASS|FAIL)' $(FAULTS_DIR)/$(2).log | tail -1); \
-	if [ "$${line#$(1): $(4)}" != "$$line" ]; then echo "$(2): $(4) as it must, $$line"; \
-	else echo "$(2): NOT $(4) ($(FAULTS_DIR)/$(2).log)"; exit 1; fi
+	if [ "$${line#$(1): $(4)}" != "$$line" ] && echo "$$line" | grep -qF -- '$(5)'; then \
+	  echo "$(2): $(4) as it must, $$line"; \
+	else echo "$(2): NOT $(4)$(if $(5), on '$(5)') ($(FAULTS_DIR)/$(2).log)"; exit 1; fi
 endef
 
-own-check-faults: final views
+# A spare scan flop of a clk island taken by an ECO on the final database, in three steps: with
+# its clock still tied both checks fail, clocked from a clk leaf net the insertion check passes
+# and the scan check fails, and spliced into a clk chain both pass.
+# $(call eco_spare_flop,STEP) and $(call eco_spare_db,STEP)
+eco_spare_flop = CHECK_DB=$(FINAL_DB) CHECK_SPARES=$(SPARE_LIST) CHECK_OUT=$(FAULTS_DIR) CHECK_STEP=$(1) \
+  $(PNR_RUN) tests/cases/eco_spare_flop.tcl
+eco_spare_db = $(FAULTS_DIR)/tests/eco_spare_flop_$(1).odb
+
+.PHONY: eco-spare-faults
+eco-spare-faults: final
+	$(call fault,clock_insertion,eco_unclocked_insertion,$(call eco_spare_flop,unclocked) \
+	  && CHECK_DB=$(call eco_spare_db,unclocked) CHECK_SPARES=$(SPARE_LIST) CHECK_OUT=$(FAULTS_DIR) \
+	  $(PNR_RUN) scripts/check_insertion.tcl,FAIL,clock pins are clocked)
+	$(call fault,scan_chains,eco_unclocked_scan,CHECK_DB=$(call eco_spare_db,unclocked) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) scripts/check_scan.tcl,FAIL,scan flops on no chain)
+	$(call fault,clock_insertion,eco_unchained_insertion,$(call eco_spare_flop,unchained) \
+	  && CHECK_DB=$(call eco_spare_db,unchained) CHECK_SPARES=$(SPARE_LIST) CHECK_OUT=$(FAULTS_DIR) \
+	  $(PNR_RUN) scripts/check_insertion.tcl,PASS)
+	$(call fault,scan_chains,eco_unchained_scan,CHECK_DB=$(call eco_spare_db,unchained) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) scripts/check_scan.tcl,FAIL,scan flops on no chain)
+	$(call fault,clock_insertion,eco_spliced_insertion,$(call eco_spare_flop,spliced) \
+	  && CHECK_DB=$(call eco_spare_db,spliced) CHECK_SPARES=$(SPARE_LIST) CHECK_OUT=$(FAULTS_DIR) \
+	  $(PNR_RUN) scripts/check_insertion.tcl,PASS)
+	$(call fault,scan_chains,eco_spliced_scan,CHECK_DB=$(call eco_spare_db,spliced) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) scripts/check_scan.tcl,PASS)
+
+own-check-faults: final views eco-spare-faults
 	$(call fault,scan_flush,scan_gate_off,sed -f tests/cases/scan_gate_off.sed $(FINAL_NETLIST) \
 	  > $(FAULTS_DIR)/scan_gate_off.v && scripts/scan_flush.sh $(FAULTS_DIR)/scan_gate_off.v $(SCAN_CHAINS) \
 	  $(FAULTS_DIR)/scan_gate_off $(CHECK_SIM),FAIL)
