@@ -50,7 +50,7 @@ include tools/tools.mk
 -include tb/bench.mk
 
 .PHONY: all tech synth units floorplan pdn scan_swap global_place scan_stitch spares place cts grt route \
-  eco final ir views picture equivalence ci-flow check-floorplan check-floorplan-flipped \
+  eco spare_swap final ir supply_deck views picture equivalence ci-flow check-floorplan check-floorplan-flipped \
   check-floorplan-unchained clean
 
 all: place
@@ -133,23 +133,38 @@ eco: route
 	$(call stage,eco,$(FLOW_DIR)/route.def flow/eco.tcl $(FLOW_COMMON),$(PNR_RUN) flow/eco.tcl)
 	@grep -E '^(stage eco|eco):' $(LOGS)/eco.log || true
 
+# The spare islands take their production masters in place on the routed layout.
+spare_swap: eco
+	$(call stage,spare_swap,$(FLOW_DIR)/eco.def $(FLOW_DIR)/spares.tsv flow/spare_swap.tcl $(FLOW_COMMON),\
+	  $(PNR_RUN) flow/spare_swap.tcl)
+	@grep -E '^spare_swap:' $(LOGS)/spare_swap.log || true
+
 # FINAL LAYOUT AND VIEWS
 # The GDS merge and the picture run in KLayout, with scripts of their own in flow/.
 KLAYOUT := klayout
 
-final: eco
-	$(call stage,final,$(FLOW_DIR)/eco.def $(FLOW_DIR)/spares.tsv flow/final.tcl $(FLOW_COMMON),$(PNR_RUN) flow/final.tcl)
+final: spare_swap
+	$(call stage,final,$(FLOW_DIR)/spare_swap.def $(FLOW_DIR)/spare_swap.tsv flow/final.tcl $(FLOW_COMMON),$(PNR_RUN) flow/final.tcl)
 	$(call stage,gds,$(FLOW_DIR)/final.def flow/merge_gds.py $(TECH_FILES),\
 	  $(KLAYOUT) -zz -r flow/merge_gds.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def \
 	  -rd gds_file=$(FLOW_DIR)/final.gds)
 	@grep '^merge_gds' $(LOGS)/gds.log
 
-# The drop is also read fed from the level's bump plan (scripts/bump_plan.py), as sign-off feeds it.
-BUMP_PLAN := flow/bumps_$(TOP)_VDD.csv flow/bumps_$(TOP)_VSS.csv
+# The drop stage feeds each rail at the level's landings, written from the final DEF, and fails
+# unless they are the points of the sign-off's include.
+LANDINGS := signoff/$(TOP).landings.toml
 
 ir: final
-	$(call stage,ir,$(FLOW_DIR)/final.def flow/ir_drop.tcl $(BUMP_PLAN) $(FLOW_COMMON),$(PNR_RUN) flow/ir_drop.tcl)
+	$(call stage,ir,$(FLOW_DIR)/final.def flow/ir_drop.tcl scripts/landings.py $(LANDINGS) $(FLOW_COMMON),\
+	  python3 scripts/landings.py $(FLOW_DIR)/final.def build $(FLOW_DIR)/landings --check $(LANDINGS) \
+	  && $(PNR_RUN) flow/ir_drop.tcl)
 	@grep '^ir:' $(LOGS)/ir.log
+
+# Each rail's current at every landing and its network as a SPICE deck, fed at the landings
+supply_deck: ir
+	$(call stage,supply_deck,$(FLOW_DIR)/final.def flow/supply_deck.tcl scripts/landing_currents.py $(LANDINGS) \
+	  $(FLOW_COMMON),LANDINGS_ROOT=$(FLOW_DIR)/landings $(PNR_RUN) flow/supply_deck.tcl)
+	@grep '^supply deck:' $(LOGS)/supply_deck.log
 
 # Each corner's Liberty view is written in a session that reads that corner alone.
 VIEW_INPUTS := $(FLOW_DIR)/final.def flow/views.tcl $(FLOW_COMMON)
@@ -169,7 +184,11 @@ HANDOFF_VIEWS := $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc \
 
 .PHONY: handoff handoff-folder
 
-handoff-folder: views
+# The landing currents at the workload come from the level's last sign-off run.
+SIGNOFF_IR := build/signoff/$(TOP)/ir
+SUPPLY_VOLTS := 0.7
+
+handoff-folder: views supply_deck
 	$(call stage,handoff_func,$(HANDOFF_INPUTS),{ HANDOFF_MODE=func HANDOFF_STEP=write $(PNR_RUN) flow/handoff.tcl \
 	  && HANDOFF_MODE=func HANDOFF_STEP=read $(PNR_RUN) flow/handoff.tcl; })
 	$(call stage,handoff_shift,$(HANDOFF_INPUTS),{ HANDOFF_MODE=shift HANDOFF_STEP=write $(PNR_RUN) flow/handoff.tcl \
@@ -182,6 +201,17 @@ handoff-folder: views
 	cp $(FLOW_DIR)/spare_list.tsv $(HANDOFF_DIR)/$(TOP)_spares.tsv
 	cp $(TECH_DIR)/*.tcl $(TECH_MARGINS) $(HANDOFF_DIR)/tech
 	cp runs/correlation-*.rst $(HANDOFF_DIR)/runs
+	@mkdir -p $(HANDOFF_DIR)/supply
+	cp $(LANDING_TABLE) $(HANDOFF_DIR)/supply/$(TOP)_landings.tsv
+	@for net in VDD VSS; do \
+	  cp $(FLOW_DIR)/supply_landings_$$net.tsv $(HANDOFF_DIR)/supply/$(TOP)_landing_currents_flow_$$net.tsv || exit 1; \
+	  gzip -c $(FLOW_DIR)/supply_$$net.sp > $(HANDOFF_DIR)/supply/$(TOP)_supply_$$net.sp.gz || exit 1; \
+	  watts=$$(sed -n 's/^Total power *: *//p' $(SIGNOFF_IR)/$$net.log | head -1); \
+	  [ -n "$$watts" ] || { echo "handoff: no sign-off drop run of $$net in $(SIGNOFF_IR)"; exit 1; }; \
+	  python3 scripts/landing_currents.py $(SIGNOFF_IR)/$$net.current.csv $$net --landings $(LANDING_TABLE) \
+	    --total-ma $$(python3 -c "print(1000 * float('$${watts% W}') / $(SUPPLY_VOLTS))") \
+	    --out $(HANDOFF_DIR)/supply/$(TOP)_landing_currents_signoff_$$net.tsv || exit 1; \
+	done
 	@{ echo "commit $$(git rev-parse HEAD)"; \
 	  changes=$$(git status --porcelain | wc -l); \
 	  if [ $$changes -eq 0 ]; then echo "work tree clean"; else echo "work tree modified ($$changes paths)"; fi; \
@@ -191,14 +221,17 @@ handoff-folder: views
 	@cat $(HANDOFF_DIR)/MANIFEST
 
 handoff: handoff-folder
-	@$(MAKE) --no-print-directory -k -o final -o handoff-folder check-view_lef check-view_liberty
+	@$(MAKE) --no-print-directory -k -o final -o handoff-folder check-view_lef check-view_liberty check-supply_deck
 
 LAYOUT_PNG := doc/layout$(LEVEL_SUFFIX).png
 
-$(LAYOUT_PNG): $(FLOW_DIR)/final.def $(TECH_DIR)/libs.tcl flow/picture.py
-	$(KLAYOUT) -zz -r flow/picture.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def -rd png_file=$@
+LANDING_TABLE := $(FLOW_DIR)/landings/flow/landings_$(TOP).tsv
 
-picture: final
+$(LAYOUT_PNG): $(FLOW_DIR)/final.def $(LANDING_TABLE) $(TECH_DIR)/libs.tcl flow/picture.py
+	$(KLAYOUT) -zz -r flow/picture.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def \
+	  -rd landings=$(LANDING_TABLE) -rd png_file=$@
+
+picture: ir
 	$(MAKE) $(LAYOUT_PNG)
 	$(KLAYOUT) -zz -r flow/picture.py -rd tech_dir=$(TECH_DIR) -rd def_file=$(FLOW_DIR)/final.def \
 	  -rd clock_png=$(FLOW_DIR)/clock_tree.png
@@ -250,7 +283,7 @@ FINAL_DB := $(FLOW_DIR)/final.odb
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.tsv
 SPARE_LIST := $(FLOW_DIR)/spare_list.tsv
-OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix rc_correlation stage_margins route_equivalence
+OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix cell_list rc_correlation stage_margins route_equivalence
 SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 
 .PHONY: signoff own-checks check-slacks rc-trials layer-rc-fit grid-trials integration-figures own-check-faults $(addprefix check-,$(OWN_CHECKS))
@@ -304,6 +337,9 @@ check-utilization: final
 check-vt_mix: final
 	$(call own_check,vt_mix,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_vt_mix.tcl)
 
+check-cell_list: final
+	$(call own_check,cell_list,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_cell_list.tcl)
+
 # Setup slack of the routed sign-off view's 200 worst endpoints in every view that the two
 # comparisons read. Old files go first, so a view that fails leaves none behind.
 check-slacks: final
@@ -335,6 +371,21 @@ GRID_COUNTS := 22 24 26 28
 
 grid-trials: ir
 	scripts/grid_trials.sh $(FINAL_DB) $(FLOW_DIR)/ir_tt.spef $(CHECKS_DIR)/grid_trials '$(GRID_COUNTS)' $(PNR_RUN)
+
+# The flow's drop fed at the landings of other stripe pitches, each with the widest stripes that
+# the pad layer's rules allow (doc/plan.rst, section Supply landings)
+LANDING_PITCHES := 12 16 20 22 24 26 28 30 32 34 36 40
+
+.PHONY: landing-trials
+landing-trials: ir
+	@rm -rf $(CHECKS_DIR)/landing_trials && mkdir -p $(CHECKS_DIR)/landing_trials
+	@for pitch in $(LANDING_PITCHES); do \
+	  python3 scripts/landings.py $(FLOW_DIR)/final.def trial $(CHECKS_DIR)/landing_trials/p$$pitch --pitch $$pitch \
+	    --width widest | tail -1 | sed 's/, written to.*//' || exit 1; \
+	done
+	CHECK_DB=$(FINAL_DB) TRIAL_SPEF=$(FLOW_DIR)/ir_tt.spef TRIAL_DIR=$(CHECKS_DIR)/landing_trials \
+	  TRIAL_PITCHES='$(LANDING_PITCHES)' $(PNR_RUN) scripts/landing_trials.tcl > $(CHECKS_DIR)/landing_trials.log 2>&1
+	@grep '^trial' $(CHECKS_DIR)/landing_trials.log
 
 # Further draws of the sign-off's DRC windows on the level's GDS, each with its own seed and
 # folder, DRC_PARALLEL at a time. A whole sign-off run draws seed 1. The windows' GDS copies go
@@ -383,7 +434,7 @@ check-route_equivalence: final
 	  || echo "route_equivalence: FAIL no proof that $(FINAL_NETLIST) without its unused spare cells equals the RTL")
 
 # The hand-off views against the routed layout. make handoff runs these two, make signoff does not.
-.PHONY: check-view_lef check-view_liberty
+.PHONY: check-view_lef check-view_liberty check-supply_deck
 
 check-view_lef: handoff-folder
 	$(call own_check,view_lef,python3 scripts/check_view_lef.py $(HANDOFF_DIR)/$(TOP).lef $(FLOW_DIR)/final.def)
@@ -391,6 +442,14 @@ check-view_lef: handoff-folder
 check-view_liberty: handoff-folder
 	$(call own_check,view_liberty,CHECK_DB=$(FINAL_DB) CHECK_THREADS=$(THREADS) python3 scripts/check_view_liberty.py \
 	  '$(PNR_RUN)' $(HANDOFF_DIR) $(CHECKS_DIR)/view_liberty)
+
+# Each rail's deck against its landings and the power that the stage reported
+check-supply_deck: supply_deck
+	$(call own_check,supply_deck,ok=1; for net in VDD VSS; do \
+	  milliwatts=$$(sed -n "s/^supply deck: $$net .* power \([0-9.]*\) mW.*/\1/p" $(LOGS)/supply_deck.log); \
+	  python3 scripts/check_supply_deck.py $(FLOW_DIR)/supply_$$net.sp $$net --landings $(LANDING_TABLE) \
+	    --total-ma $$(python3 -c "print(float('$$milliwatts') / $(SUPPLY_VOLTS))") || ok=0; \
+	done; [ $$ok = 1 ])
 
 # BAD INPUTS OF THE OWN CHECKS
 # Each check must fail on its bad input from tests/cases/, and the slack comparisons must also
@@ -431,7 +490,11 @@ eco-spare-faults: final
 	$(call fault,scan_chains,eco_spliced_scan,CHECK_DB=$(call eco_spare_db,spliced) CHECK_SPARES=$(SPARE_LIST) \
 	  $(PNR_RUN) scripts/check_scan.tcl,PASS)
 
-own-check-faults: final views eco-spare-faults
+# The total that a rail's deck must draw, in mA, from the supply deck stage's log
+deck_total = $$(python3 -c "print(float('$$(sed -n 's/^supply deck: $(1) .* power \([0-9.]*\) mW.*/\1/p' \
+  $(LOGS)/supply_deck.log)') / $(SUPPLY_VOLTS))")
+
+own-check-faults: final views supply_deck eco-spare-faults
 	$(call fault,scan_flush,scan_gate_off,sed -f tests/cases/scan_gate_off.sed $(FINAL_NETLIST) \
 	  > $(FAULTS_DIR)/scan_gate_off.v && scripts/scan_flush.sh $(FAULTS_DIR)/scan_gate_off.v $(SCAN_CHAINS) \
 	  $(FAULTS_DIR)/scan_gate_off $(CHECK_SIM),FAIL)
@@ -451,6 +514,14 @@ own-check-faults: final views eco-spare-faults
 	  && CHECK_DB=$(FAULTS_DIR)/tests/crowded_core.odb $(PNR_RUN) scripts/check_utilization.tcl,FAIL)
 	$(call fault,vt_mix,slvt_swap,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) tests/cases/slvt_swap.tcl \
 	  && CHECK_DB=$(FAULTS_DIR)/tests/slvt_swap.odb $(PNR_RUN) scripts/check_vt_mix.tcl,FAIL)
+	$(call fault,cell_list,xp33_spare,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) tests/cases/xp33_spare.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/xp33_spare.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
+	$(call fault,cell_list,x2_below_gate,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) tests/cases/x2_below_gate.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/x2_below_gate.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
+	$(call fault,cell_list,spare_on_clock,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) tests/cases/spare_on_clock.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/spare_on_clock.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
 	$(call fault,rc_correlation,slacks_far_rc,python3 scripts/compare_slacks.py rc tests/cases/slacks_far,FAIL)
 	$(call fault,rc_correlation,slacks_close_rc,python3 scripts/compare_slacks.py rc tests/cases/slacks_close,PASS)
 	$(call fault,stage_margins,slacks_far_margins,python3 scripts/compare_slacks.py margins tests/cases/slacks_far \
@@ -470,6 +541,12 @@ own-check-faults: final views eco-spare-faults
 	  CHECK_FLOP='$(HIER)u_lane0.u_clip.valid_stage[1]' $(PNR_RUN) tests/cases/unclocked_flop.tcl \
 	  && CHECK_DB=$(FAULTS_DIR)/tests/unclocked_flop.odb CHECK_SPARES=$(SPARE_LIST) CHECK_OUT=$(FAULTS_DIR) \
 	  $(PNR_RUN) scripts/check_insertion.tcl,FAIL)
+	$(call fault,supply_deck,unfed_point,awk -v size=1600 -f tests/cases/unfed_point.awk $(FLOW_DIR)/supply_VDD.sp \
+	  > $(FAULTS_DIR)/unfed_point.sp && python3 scripts/check_supply_deck.py $(FAULTS_DIR)/unfed_point.sp VDD \
+	  --landings $(LANDING_TABLE) --total-ma $(call deck_total,VDD),FAIL)
+	$(call fault,supply_deck,scaled_sinks,awk -f tests/cases/scaled_sinks.awk $(FLOW_DIR)/supply_VSS.sp \
+	  > $(FAULTS_DIR)/scaled_sinks.sp && python3 scripts/check_supply_deck.py $(FAULTS_DIR)/scaled_sinks.sp VSS \
+	  --landings $(LANDING_TABLE) --total-ma $(call deck_total,VSS),FAIL)
 	$(call fault,view_lef,shifted_pin,awk -v 'pin=vid_out_tdata[3]' -f tests/cases/shifted_pin.awk \
 	  $(FLOW_DIR)/views/$(TOP).lef > $(FAULTS_DIR)/shifted_pin.lef \
 	  && python3 scripts/check_view_lef.py $(FAULTS_DIR)/shifted_pin.lef $(FLOW_DIR)/final.def,FAIL)

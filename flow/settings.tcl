@@ -84,6 +84,15 @@ set spare_island {
   oai21 OAI21xp5_ASAP7_75t_L
   xor2 XOR2xp5_ASAP7_75t_L
 }
+# The islands' masters on the routed layout: the production list holds no xp33 gate, a clock
+# change needs an inverter of x4 or more, and a scan flop can join a chain by metal alone.
+set spare_swap {
+  NAND3xp33_ASAP7_75t_L NAND3x1_ASAP7_75t_L
+  NOR2xp33_ASAP7_75t_L NOR2xp67_ASAP7_75t_L
+  NOR3xp33_ASAP7_75t_L NOR3x1_ASAP7_75t_L
+  INVx3_ASAP7_75t_L INVx4_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+}
 
 # POWER GRID
 set rail_pitch 0.54
@@ -92,8 +101,8 @@ set strap_spacing 0.072
 set mesh_width 1.6                            ;# M8 and M9
 set mesh_spacing 1.2
 set mesh_row_pitch 5.6                        ;# M8
-set mesh_sets_per_pair 4                      ;# M9 VDD and VSS sets over each macro pair period
-set strap_sets_per_pair 25                    ;# M5 sets over each macro pair period
+set mesh_sets_per_pair 8                      ;# M9 VDD and VSS sets over each macro pair period
+set strap_sets_per_pair 30                    ;# M5 sets over each macro pair period
 set mesh_row_offset 2.0
 set macro_strap_width 0.12
 set macro_strap_pitch 4.0
