@@ -282,7 +282,7 @@ FAULTS_DIR := $(CHECKS_DIR)/faults
 FINAL_DB := $(FLOW_DIR)/final.odb
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.tsv
-SPARE_LIST := $(FLOW_DIR)/spares.tsv
+SPARE_LIST := $(FLOW_DIR)/spare_list.tsv
 OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix cell_list rc_correlation stage_margins route_equivalence
 SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 
@@ -328,8 +328,8 @@ check-reset_x: final
 	$(call own_check,reset_x,scripts/reset_x.sh $(FINAL_NETLIST) $(CHECKS_DIR)/reset_x $(CHECK_SIM))
 
 check-clock_insertion: final
-	$(call own_check,clock_insertion,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/clock_insertion \
-	  $(PNR_RUN) scripts/check_insertion.tcl)
+	$(call own_check,clock_insertion,CHECK_DB=$(FINAL_DB) CHECK_SPARES=$(SPARE_LIST) \
+	  CHECK_OUT=$(CHECKS_DIR)/clock_insertion $(PNR_RUN) scripts/check_insertion.tcl)
 
 check-utilization: final
 	$(call own_check,utilization,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_utilization.tcl)
@@ -420,17 +420,18 @@ integration-figures: final
 check-stage_margins: check-slacks
 	$(call own_check,stage_margins,python3 scripts/compare_slacks.py margins $(CHECKS_DIR)/slacks $(TECH_MARGINS))
 
-# The proof runs on a copy of the netlist with the listed spares left open (scripts/strip_spares.py).
+# The proof runs on a copy of the netlist without the listed cells that are still unused
+# (scripts/strip_spares.py).
 # $(call open_spares_proof,NETLIST,WORK)
-open_spares_proof = python3 scripts/strip_spares.py $(SPARE_LIST) $(1) $(2)/open_spares.v \
+open_spares_proof = python3 scripts/strip_spares.py $(TECH_DIR) $(SPARE_LIST) $(1) $(2)/open_spares.v \
   && $(EQUIV_RUN) $(TECH_DIR) $(2)/open_spares.v $(SYNTH_DIR)/stages $(2)/proof $(RTL_FILES)
 
 check-route_equivalence: final
 	$(call own_check,route_equivalence,mkdir -p $(CHECKS_DIR)/equivalence \
 	  && $(call open_spares_proof,$(FINAL_NETLIST),$(CHECKS_DIR)/equivalence) \
-	  && echo "route_equivalence: PASS $(FINAL_NETLIST) with its $$(tail -n +2 $(SPARE_LIST) | wc -l) spare cells open\
-	    proved equal to the RTL with scan_en at 0" \
-	  || echo "route_equivalence: FAIL no proof that $(FINAL_NETLIST) with its spares open equals the RTL")
+	  && echo "route_equivalence: PASS $(FINAL_NETLIST) without its unused spare cells proved equal to the RTL\
+	    with scan_en at 0" \
+	  || echo "route_equivalence: FAIL no proof that $(FINAL_NETLIST) without its unused spare cells equals the RTL")
 
 # The hand-off views against the routed layout. make handoff runs these two, make signoff does not.
 .PHONY: check-view_lef check-view_liberty check-supply_deck
@@ -452,21 +453,48 @@ check-supply_deck: supply_deck
 
 # BAD INPUTS OF THE OWN CHECKS
 # Each check must fail on its bad input from tests/cases/, and the slack comparisons must also
-# pass on a case that meets them.
-# $(call fault,KEY,NAME,COMMAND,EXPECTED)
+# pass on a case that meets them. Where TEXT is given, the result line must also hold it.
+# $(call fault,KEY,NAME,COMMAND,EXPECTED[,TEXT])
 define fault
 	@mkdir -p $(FAULTS_DIR)
 	@{ $(3); } > $(FAULTS_DIR)/$(2).log 2>&1; \
 	line=$$(grep -E '^$(1): (PASS|FAIL)' $(FAULTS_DIR)/$(2).log | tail -1); \
-	if [ "$${line#$(1): $(4)}" != "$$line" ]; then echo "$(2): $(4) as it must, $$line"; \
-	else echo "$(2): NOT $(4) ($(FAULTS_DIR)/$(2).log)"; exit 1; fi
+	if [ "$${line#$(1): $(4)}" != "$$line" ] && echo "$$line" | grep -qF -- '$(5)'; then \
+	  echo "$(2): $(4) as it must, $$line"; \
+	else echo "$(2): NOT $(4)$(if $(5), on '$(5)') ($(FAULTS_DIR)/$(2).log)"; exit 1; fi
 endef
+
+# A spare scan flop of a clk island taken by an ECO on the final database, in three steps: with
+# its clock still tied both checks fail, clocked from a clk leaf net the insertion check passes
+# and the scan check fails, and spliced into a clk chain both pass.
+# $(call eco_spare_flop,STEP) and $(call eco_spare_db,STEP)
+eco_spare_flop = CHECK_DB=$(FINAL_DB) CHECK_SPARES=$(SPARE_LIST) CHECK_OUT=$(FAULTS_DIR) CHECK_STEP=$(1) \
+  $(PNR_RUN) tests/cases/eco_spare_flop.tcl
+eco_spare_db = $(FAULTS_DIR)/tests/eco_spare_flop_$(1).odb
+
+.PHONY: eco-spare-faults
+eco-spare-faults: final
+	$(call fault,clock_insertion,eco_unclocked_insertion,$(call eco_spare_flop,unclocked) \
+	  && CHECK_DB=$(call eco_spare_db,unclocked) CHECK_SPARES=$(SPARE_LIST) CHECK_OUT=$(FAULTS_DIR) \
+	  $(PNR_RUN) scripts/check_insertion.tcl,FAIL,clock pins are clocked)
+	$(call fault,scan_chains,eco_unclocked_scan,CHECK_DB=$(call eco_spare_db,unclocked) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) scripts/check_scan.tcl,FAIL,scan flops on no chain)
+	$(call fault,clock_insertion,eco_unchained_insertion,$(call eco_spare_flop,unchained) \
+	  && CHECK_DB=$(call eco_spare_db,unchained) CHECK_SPARES=$(SPARE_LIST) CHECK_OUT=$(FAULTS_DIR) \
+	  $(PNR_RUN) scripts/check_insertion.tcl,PASS)
+	$(call fault,scan_chains,eco_unchained_scan,CHECK_DB=$(call eco_spare_db,unchained) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) scripts/check_scan.tcl,FAIL,scan flops on no chain)
+	$(call fault,clock_insertion,eco_spliced_insertion,$(call eco_spare_flop,spliced) \
+	  && CHECK_DB=$(call eco_spare_db,spliced) CHECK_SPARES=$(SPARE_LIST) CHECK_OUT=$(FAULTS_DIR) \
+	  $(PNR_RUN) scripts/check_insertion.tcl,PASS)
+	$(call fault,scan_chains,eco_spliced_scan,CHECK_DB=$(call eco_spare_db,spliced) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) scripts/check_scan.tcl,PASS)
 
 # The total that a rail's deck must draw, in mA, from the supply deck stage's log
 deck_total = $$(python3 -c "print(float('$$(sed -n 's/^supply deck: $(1) .* power \([0-9.]*\) mW.*/\1/p' \
   $(LOGS)/supply_deck.log)') / $(SUPPLY_VOLTS))")
 
-own-check-faults: final views supply_deck
+own-check-faults: final views supply_deck eco-spare-faults
 	$(call fault,scan_flush,scan_gate_off,sed -f tests/cases/scan_gate_off.sed $(FINAL_NETLIST) \
 	  > $(FAULTS_DIR)/scan_gate_off.v && scripts/scan_flush.sh $(FAULTS_DIR)/scan_gate_off.v $(SCAN_CHAINS) \
 	  $(FAULTS_DIR)/scan_gate_off $(CHECK_SIM),FAIL)
@@ -511,7 +539,8 @@ own-check-faults: final views supply_deck
 	  && echo "route_equivalence: PASS" || echo "route_equivalence: FAIL",FAIL)
 	$(call fault,clock_insertion,unclocked_flop,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) \
 	  CHECK_FLOP='$(HIER)u_lane0.u_clip.valid_stage[1]' $(PNR_RUN) tests/cases/unclocked_flop.tcl \
-	  && CHECK_DB=$(FAULTS_DIR)/tests/unclocked_flop.odb CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) scripts/check_insertion.tcl,FAIL)
+	  && CHECK_DB=$(FAULTS_DIR)/tests/unclocked_flop.odb CHECK_SPARES=$(SPARE_LIST) CHECK_OUT=$(FAULTS_DIR) \
+	  $(PNR_RUN) scripts/check_insertion.tcl,FAIL)
 	$(call fault,supply_deck,unfed_point,awk -v size=1600 -f tests/cases/unfed_point.awk $(FLOW_DIR)/supply_VDD.sp \
 	  > $(FAULTS_DIR)/unfed_point.sp && python3 scripts/check_supply_deck.py $(FAULTS_DIR)/unfed_point.sp VDD \
 	  --landings $(LANDING_TABLE) --total-ma $(call deck_total,VDD),FAIL)
