@@ -283,7 +283,8 @@ FINAL_DB := $(FLOW_DIR)/final.odb
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.tsv
 SPARE_LIST := $(FLOW_DIR)/spare_list.tsv
-OWN_CHECKS := scan_flush reset_x clock_insertion utilization vt_mix cell_list rc_correlation stage_margins route_equivalence
+OWN_CHECKS := scan_chains scan_flush reset_x clock_insertion utilization vt_mix cell_list rc_correlation stage_margins \
+  route_equivalence
 SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 
 .PHONY: signoff own-checks check-slacks rc-trials layer-rc-fit grid-trials integration-figures own-check-faults $(addprefix check-,$(OWN_CHECKS))
@@ -320,6 +321,10 @@ define own_check
 	echo "$$line" | tee $(CHECKS_DIR)/$(1).result; \
 	[ "$${line#$(1): PASS}" != "$$line" ]
 endef
+
+# The chains on the final database, the spares in, as the placed design's check traces them
+check-scan_chains: final
+	$(call own_check,scan_chains,CHECK_DB=$(FINAL_DB) CHECK_SPARES=$(SPARE_LIST) $(PNR_RUN) scripts/check_scan.tcl)
 
 check-scan_flush: final
 	$(call own_check,scan_flush,scripts/scan_flush.sh $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_flush $(CHECK_SIM))
@@ -494,7 +499,18 @@ eco-spare-faults: final
 deck_total = $$(python3 -c "print(float('$$(sed -n 's/^supply deck: $(1) .* power \([0-9.]*\) mW.*/\1/p' \
   $(LOGS)/supply_deck.log)') / $(SUPPLY_VOLTS))")
 
-own-check-faults: final views supply_deck eco-spare-faults
+.PHONY: cell-list-faults
+cell-list-faults: final
+	$(call fault,cell_list,xp33_spare,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) tests/cases/xp33_spare.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/xp33_spare.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
+	$(call fault,cell_list,x2_below_gate,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) tests/cases/x2_below_gate.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/x2_below_gate.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
+	$(call fault,cell_list,spare_on_clock,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) CHECK_SPARES=$(SPARE_LIST) \
+	  $(PNR_RUN) tests/cases/spare_on_clock.tcl \
+	  && CHECK_DB=$(FAULTS_DIR)/tests/spare_on_clock.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
+
+own-check-faults: final views supply_deck eco-spare-faults cell-list-faults
 	$(call fault,scan_flush,scan_gate_off,sed -f tests/cases/scan_gate_off.sed $(FINAL_NETLIST) \
 	  > $(FAULTS_DIR)/scan_gate_off.v && scripts/scan_flush.sh $(FAULTS_DIR)/scan_gate_off.v $(SCAN_CHAINS) \
 	  $(FAULTS_DIR)/scan_gate_off $(CHECK_SIM),FAIL)
@@ -514,14 +530,6 @@ own-check-faults: final views supply_deck eco-spare-faults
 	  && CHECK_DB=$(FAULTS_DIR)/tests/crowded_core.odb $(PNR_RUN) scripts/check_utilization.tcl,FAIL)
 	$(call fault,vt_mix,slvt_swap,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) tests/cases/slvt_swap.tcl \
 	  && CHECK_DB=$(FAULTS_DIR)/tests/slvt_swap.odb $(PNR_RUN) scripts/check_vt_mix.tcl,FAIL)
-	$(call fault,cell_list,xp33_spare,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) CHECK_SPARES=$(SPARE_LIST) \
-	  $(PNR_RUN) tests/cases/xp33_spare.tcl \
-	  && CHECK_DB=$(FAULTS_DIR)/tests/xp33_spare.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
-	$(call fault,cell_list,x2_below_gate,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) $(PNR_RUN) tests/cases/x2_below_gate.tcl \
-	  && CHECK_DB=$(FAULTS_DIR)/tests/x2_below_gate.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
-	$(call fault,cell_list,spare_on_clock,CHECK_DB=$(FINAL_DB) CHECK_OUT=$(FAULTS_DIR) CHECK_SPARES=$(SPARE_LIST) \
-	  $(PNR_RUN) tests/cases/spare_on_clock.tcl \
-	  && CHECK_DB=$(FAULTS_DIR)/tests/spare_on_clock.odb $(PNR_RUN) scripts/check_cell_list.tcl,FAIL)
 	$(call fault,rc_correlation,slacks_far_rc,python3 scripts/compare_slacks.py rc tests/cases/slacks_far,FAIL)
 	$(call fault,rc_correlation,slacks_close_rc,python3 scripts/compare_slacks.py rc tests/cases/slacks_close,PASS)
 	$(call fault,stage_margins,slacks_far_margins,python3 scripts/compare_slacks.py margins tests/cases/slacks_far \
@@ -564,7 +572,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 TEST_PYTHON := /usr/bin/python3
 CI_THREADS := 7
 CI_LEVELS := color_corrector color_corrector_seg16
-CI_STEPS := ci-signoff ci-flow check-floorplan check-floorplan-unchained ci-early ci-release-rtl $(if $(LEVEL_SUFFIX),,ci-model)
+CI_STEPS := ci-signoff ci-flow check-floorplan check-floorplan-unchained ci-early ci-spares ci-release-rtl \
+  $(if $(LEVEL_SUFFIX),,ci-model)
 
 # Each level's netlist from today's RTL must equal the RTL of the release that brought the level:
 # release 1.0 (commit b4b0b7b) for the base, release 1.1 (commit 4ab6472) for the derivative.
@@ -572,7 +581,7 @@ RELEASE_1_0 := b4b0b7b
 RELEASE_1_1 := 4ab6472
 RELEASE_RTL_COMMIT := $(if $(LEVEL_SUFFIX),$(RELEASE_1_1),$(RELEASE_1_0))
 
-.PHONY: ci ci-level ci-signoff ci-model ci-early ci-release-rtl
+.PHONY: ci ci-level ci-signoff ci-model ci-early ci-spares ci-release-rtl
 
 ci:
 	@mkdir -p build/ci
@@ -583,7 +592,7 @@ ci:
 	@failed=$$(cat build/ci/*.log | grep -c '^ci: .* FAILED in'); \
 	passed=$$(cat build/ci/*.log | grep -c '^ci: .* passed in'); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(CI_LEVELS)) * 6 + 1 )) ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(CI_LEVELS)) * 7 + 1 )) ]
 
 ci-level:
 	@for step in $(CI_STEPS); do \
@@ -603,6 +612,11 @@ ci-model:
 # Constraints and taps on the placed layout, in both modes
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
+
+# The final layout with the spares swapped: the cell list and scan checks pass on it, and fail on
+# the cell list's bad inputs and on a spare flop that an ECO connects but leaves off its chain
+ci-spares: final
+	$(MAKE) --no-print-directory check-cell_list check-scan_chains cell-list-faults eco-spare-faults
 
 # The level's synthesized netlist against its release's RTL, taken from the repository's history
 RELEASE_RTL_DIR := $(BUILD)/release_rtl
