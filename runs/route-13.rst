@@ -29,16 +29,16 @@ Spare swap
 
 The stage swaps every listed NAND3xp33, NOR2xp33, NOR3xp33 and INVx3 for NAND3x1, NOR2xp67, NOR3x1 and INVx4, and
 makes each DFFHQNx1 spare again as an SDFHx1 under its own name, with CLK, D, SE and SI on its tie net. It moves only
-the spares, to the nearest free sites, and routes only their tie nets again::
+the spares, to the nearest free sites, and routes only their tie nets again. On route-13::
 
     spare_swap: 952 spare cells swapped, 272 tie nets
-    spare_swap: 1042 spare cells moved, 2.32 um at most
+    spare_swap: 1035 spare cells moved, 2.11 um at most
     spare_swap: 0 router violations
     spare_swap: 0 antenna violations
 
-On the derivative 1,029 cells were swapped, 1,099 moved by 2.92 um at most, with no router or antenna violation. On
-route-11's ECO database the same stage gave the same counts, and of the 141,704 nets 431 changed their wires: the 272
-tie nets and 159 signal nets whose wires the router moved beside them.
+On seg16-10 1,029 cells were swapped and 1,138 moved by 2.92 um at most, with no router or antenna violation. On
+route-11's ECO database the stage swapped 952 cells and moved 1,041 by 2.32 um at most, and of the 141,704 nets 431
+changed their wires: the 272 tie nets and 159 signal nets whose wires the router moved beside them.
 
 Before and after
 ----------------

@@ -1,35 +1,35 @@
 name,figure,value
 color_corrector,bench_latency_cycles,39
 color_corrector,bench_pixels_per_cycle,2
-color_corrector,cell_area_um2,17614.8
+color_corrector,cell_area_um2,17771.5
 color_corrector,core_area_um2,75143.8
 color_corrector,die_area_um2,76357
 color_corrector,excepted_endpoints,19376
 color_corrector,exceptions,16
-color_corrector,hold_slack_ns,0.012303
+color_corrector,hold_slack_ns,0.01099
 color_corrector,latency_spread_cycles,0
 color_corrector,max_delays_ns,0.941
 color_corrector,period_ns,0.941
-color_corrector,power_mw,100.855
-color_corrector,setup_slack_ns,0.057542
+color_corrector,power_mw,101.092
+color_corrector,setup_slack_ns,0.039436
 color_corrector,synth_cells,104271
 color_corrector,throughput_gpixels_per_s,2.1254
 color_corrector,timed_endpoints,82180
-color_corrector,wire_length_um,955868
+color_corrector,wire_length_um,952062
 color_corrector_seg16,bench_latency_cycles,39
 color_corrector_seg16,bench_pixels_per_cycle,2
-color_corrector_seg16,cell_area_um2,22108.4
+color_corrector_seg16,cell_area_um2,22313.7
 color_corrector_seg16,core_area_um2,85078.8
 color_corrector_seg16,die_area_um2,86369.6
 color_corrector_seg16,excepted_endpoints,32048
 color_corrector_seg16,exceptions,16
-color_corrector_seg16,hold_slack_ns,0.011938
+color_corrector_seg16,hold_slack_ns,0.012826
 color_corrector_seg16,latency_spread_cycles,0
 color_corrector_seg16,max_delays_ns,0.941
 color_corrector_seg16,period_ns,0.941
-color_corrector_seg16,power_mw,98.08
-color_corrector_seg16,setup_slack_ns,0.049723
+color_corrector_seg16,power_mw,98.5026
+color_corrector_seg16,setup_slack_ns,0.037641
 color_corrector_seg16,synth_cells,127487
 color_corrector_seg16,throughput_gpixels_per_s,2.1254
 color_corrector_seg16,timed_endpoints,107956
-color_corrector_seg16,wire_length_um,1.2428e+06
+color_corrector_seg16,wire_length_um,1.24855e+06
