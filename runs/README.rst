@@ -51,6 +51,12 @@ release-3 (release-1.2.rst)         00c9ed5    sign-off     +57.5       0       
 release-4 (release-1.2.rst)         00c9ed5    sign-off     +49.7       0          +11.9      n/a      0     n/a         n/a
 signoff-10 (signoff-10.rst)         1e8f8ce    sign-off     +57.5       0          +12.3      n/a      0     n/a         n/a
 signoff-11 (signoff-10.rst)         1e8f8ce    sign-off     +49.7       0          +11.9      n/a      0     n/a         n/a
+route-12 (route-13.rst)             3937a7a    drop stage   not kept    not kept   not kept   0        0     not kept    not kept
+seg16-9 (route-13.rst)              3937a7a    GDS          +39.3       0          +12.3      0        0     44,896      169,174
+route-13 (route-13.rst)             398ff82    GDS, views   +30.4       0          +12.2      0        0     40,481      137,800
+seg16-10 (route-13.rst)             398ff82    GDS, views   +29.2       0          +12.3      0        0     45,045      170,216
+signoff-12 (signoff-12.rst)         4321c00    sign-off     +39.4       0          +11.0      n/a      0     n/a         n/a
+signoff-13 (signoff-12.rst)         4321c00    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
@@ -75,3 +81,10 @@ release-3 and release-4 are the release runs of the sign-off command on commit 0
 SIGNOFF FAIL on the drop fed from the registered bump plan alone (release-1.2.rst). signoff-10 and signoff-11 are
 ``make signoff`` of the base and the derivative from an empty build folder on commit 1e8f8ce, whose build inputs are
 the release commit's.
+
+Release 1.2.1's layouts are route-13 and seg16-10, with the spare islands' production masters swapped in place on the
+routed layout and 30 M5 strap sets a pair period on both levels (route-13.rst). Their area is the route stage's
+design area, before the swap, which adds 51 and 56 um2 of spare area. route-12, at 25 sets, was taken to the drop
+stage only, which read 1.91% on VSS at 22 um landings (landings.rst). seg16-9 is seg16-8 with the spares swapped, byte for byte
+seg16-8 up to the ECO. signoff-12 and signoff-13 are ``make signoff`` of the base and the derivative from an empty build
+folder on commit 4321c00, both SIGNOFF PASS with all ten own checks passing (signoff-12.rst).
