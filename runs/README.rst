@@ -57,6 +57,8 @@ route-13 (route-13.rst)             398ff82    GDS, views   +30.4       0       
 seg16-10 (route-13.rst)             398ff82    GDS, views   +29.2       0          +12.3      0        0     45,045      170,216
 signoff-12 (signoff-12.rst)         4321c00    sign-off     +39.4       0          +11.0      n/a      0     n/a         n/a
 signoff-13 (signoff-12.rst)         4321c00    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
+release-5 (release-1.2.1.rst)       c786b90    sign-off     +39.4       0          +11.0      n/a      0     n/a         n/a
+release-6 (release-1.2.1.rst)       c786b90    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
@@ -87,4 +89,5 @@ routed layout and 30 M5 strap sets a pair period on both levels (route-13.rst). 
 design area, before the swap, which adds 51 and 56 um2 of spare area. route-12, at 25 sets, was taken to the drop
 stage only, which read 1.91% on VSS at 22 um landings (landings.rst). seg16-9 is seg16-8 with the spares swapped, byte for byte
 seg16-8 up to the ECO. signoff-12 and signoff-13 are ``make signoff`` of the base and the derivative from an empty build
-folder on commit 4321c00, both SIGNOFF PASS with all ten own checks passing (signoff-12.rst).
+folder on commit 4321c00, both SIGNOFF PASS with all ten own checks passing (signoff-12.rst). release-5 and release-6 are the
+release runs of the sign-off command on commit c786b90, base and derivative, both SIGNOFF PASS (release-1.2.1.rst).

@@ -83,3 +83,58 @@ Each draw found no judged marker, and the GDS and the database agreed in wires, 
 base draw took 25 to 30 minutes on 3 cores beside the others, a derivative draw 29 to 31 minutes. By the same estimate as
 above, about 66 of the base's 782 windows and about 77 of the derivative's 900 are missed by all eleven draws, about a
 twelfth of each die, which are taken as unchecked by the deck.
+
+Release 1.2.1
+-------------
+
+Both levels' release GDS, rebuilt from an empty build folder on the release commit c786b90 (runs/release-1.2.1.rst),
+got ten further draws each, seeds 2 to 11, ``signoff run signoff/LEVEL.toml --only drc --seed N -j 3 --out DIR``, each
+in a folder of its own outside the build folder, two to five side by side, two of them beside the release runs. Seed 1
+is the release run's own draw. The base's GDS has SHA-256 0adaf520..., the derivative's 45fe6663..., the files of
+release-5 and release-6. A base draw checks 157 of 782 windows and a derivative draw 180 of 900.
+
+Base, route-13:
+
+====== ============================== ============== ============================================= =======
+Seed   Run                            Verdict        Markers not judged (rules that stock blocks   Seconds
+                                                     break too)
+====== ============================== ============== ============================================= =======
+1      release-5                      PASS, 0        165,217 in 13 rules                           1739
+2      own folder                     PASS, 0        164,201 in 13 rules                           1622
+3      own folder                     PASS, 0        163,262 in 12 rules                           1615
+4      own folder                     PASS, 0        167,687 in 12 rules                           1614
+5      own folder                     PASS, 0        168,422 in 13 rules                           1598
+6      own folder                     PASS, 0        162,515 in 13 rules                           1557
+7      own folder                     PASS, 0        159,994 in 12 rules                           1644
+8      own folder                     PASS, 0        168,640 in 13 rules                           1710
+9      own folder                     PASS, 0        164,606 in 12 rules                           1680
+10     own folder                     PASS, 0        165,827 in 12 rules                           1718
+11     own folder                     PASS, 0        167,910 in 13 rules                           1704
+====== ============================== ============== ============================================= =======
+
+Derivative, seg16-10:
+
+====== ============================== ============== ============================================= =======
+Seed   Run                            Verdict        Markers not judged (rules that stock blocks   Seconds
+                                                     break too)
+====== ============================== ============== ============================================= =======
+1      release-6                      PASS, 0        199,116 in 13 rules                           2132
+2      own folder                     PASS, 0        199,664 in 13 rules                           2072
+3      own folder                     PASS, 0        200,495 in 13 rules                           2092
+4      own folder                     PASS, 0        193,836 in 12 rules                           2067
+5      own folder                     PASS, 0        199,365 in 13 rules                           2078
+6      own folder                     PASS, 0        198,172 in 13 rules                           1981
+7      own folder                     PASS, 0        198,115 in 13 rules                           1997
+8      own folder                     PASS, 0        196,913 in 13 rules                           1876
+9      own folder                     PASS, 0        201,040 in 13 rules                           1900
+10     own folder                     PASS, 0        200,149 in 12 rules                           1976
+11     own folder                     PASS, 0        199,148 in 13 rules                           1959
+====== ============================== ============== ============================================= =======
+
+Each draw found no judged marker, and the GDS and the database agreed in wires, vias, pins and cells every time. The
+seconds are each run's time for the check, on 3 cores beside the other runs (the release runs' on 8 jobs). The GDS
+files were the same at the end of the draws as at the start (SHA-256 checked). By the estimate above, about 66 of the
+base's 782 windows and about 77 of the derivative's 900 are missed by all eleven draws, which are taken as unchecked
+by the deck. signoff-12 and signoff-13 drew seed 1 on the GDS files of commit 4321c00, which were not compared byte
+for byte with these, and counted the same stock markers (165,217 and 199,116). Ten further base draws on that GDS
+(seeds 2 to 11) also passed, but their reports were lost with the machine that ran them, so they are not counted here.
