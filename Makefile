@@ -287,9 +287,11 @@ OWN_CHECKS := scan_chains scan_flush reset_x clock_insertion utilization vt_mix 
   route_equivalence
 SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 
-.PHONY: signoff own-checks check-slacks rc-trials layer-rc-fit grid-trials integration-figures own-check-faults $(addprefix check-,$(OWN_CHECKS))
+.PHONY: signoff signoff-1.2.1 own-checks check-slacks rc-trials layer-rc-fit grid-trials integration-figures own-check-faults $(addprefix check-,$(OWN_CHECKS))
 
-signoff: final views
+# make signoff runs on the change eco1 (eco/eco1/layout.mk). make signoff-1.2.1 runs on the level's
+# base-layer release, as released.
+signoff-1.2.1: final views
 	@mkdir -p $(CHECKS_DIR)
 	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(CHECKS_DIR)/signoff_run.log
 	@rm -f $(CHECKS_DIR)/own_checks.txt
@@ -628,3 +630,6 @@ ci-release-rtl: synth
 	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL_DIR)
 	$(EQUIV_RUN) $(TECH_DIR) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/release_equivalence \
 	  $(RELEASE_RTL_DIR)/rtl/cc_pkg.sv $$(ls $(RELEASE_RTL_DIR)/rtl/*.sv | grep -v '/cc_pkg.sv$$')
+
+# CHANGE ECO1
+include eco/eco1/layout.mk

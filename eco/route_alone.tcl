@@ -2,13 +2,22 @@ source flow/common.tcl
 
 # The router moves neighbouring wires and clock trunks whenever it routes, so this scratch session
 # holds every other net as special wiring with its own shapes, and routes only the changed nets.
-read_def [file join $::env(ECO_FLOW_DIR) connect.def]
-set block [ord::get_db_block]
 set eco_dir $::env(ECO_FLOW_DIR)
+set input [expr {[info exists ::env(ECO_ROUTE_IN)] ? $::env(ECO_ROUTE_IN) : [file join $eco_dir connect.def]}]
+set nets_file [expr {[info exists ::env(ECO_ROUTE_NETS)] ? $::env(ECO_ROUTE_NETS) : [file join $eco_dir changed_nets.txt]}]
+set output [expr {[info exists ::env(ECO_ROUTE_OUT)] ? $::env(ECO_ROUTE_OUT) : [file join $eco_dir route_alone.def]}]
+read_def $input
+set block [ord::get_db_block]
 
-set handle [open [file join $eco_dir changed_nets.txt]]
+# Wires that a listed net still has are removed, so that it is routed again as a whole.
+set handle [open $nets_file]
 set changed {}
-foreach name [split [string trim [read $handle]] "\n"] { dict set changed $name 1 }
+foreach name [split [string trim [read $handle]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco route: no net $name" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set changed $name 1
+}
 close $handle
 
 # HELD NETS
@@ -51,5 +60,5 @@ set handle [open $drc_report]
 set violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
 puts "eco route: $violations router violations"
-write_def [file join $eco_dir route_alone.def]
+write_def $output
 if {$violations} { error "eco route: $violations router violations are left ($drc_report)" }

@@ -84,3 +84,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 22
+
+# BAD INPUT OF THE FROZEN CHECK
+[[fault]]
+name = "rerouted_neighbour"
+build = "make eco1-fault-reroute"
+fails = "frozen"

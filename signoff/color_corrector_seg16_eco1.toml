@@ -84,3 +84,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 22
+
+# BAD INPUT OF THE FROZEN CHECK
+[[fault]]
+name = "rerouted_neighbour"
+build = "make LEVEL=color_corrector_seg16 eco1-fault-reroute"
+fails = "frozen"

@@ -12,6 +12,7 @@ ECO_START := $(ECO_DIR)/start.def
 ECO_START_RECORD := eco/eco1/start.tsv
 ECO_LAYOUT_NAME := $(if $(LEVEL_SUFFIX),seg16-10,route-13)
 ECO_ENV := BUILD_DIR=$(ECO_FLOW_DIR) ECO_FLOW_DIR=$(ECO_FLOW_DIR)
+ECO_TECH_LEF = $(shell echo 'source $(TECH_DIR)/libs.tcl; puts $$tech_lef' | tclsh)
 
 .PHONY: eco1-start eco1-start-fault eco1-synth eco1-derive eco1-layout eco1-views eco1-timing eco1-own-checks \
   eco1-frozen eco1-handoff
@@ -63,7 +64,7 @@ eco1-layout: eco1-derive
 	$(call stage,eco1_final,$(ECO_START) $(ECO_FLOW_DIR)/route_alone.def $(ECO_FLOW_DIR)/changed_nets.txt \
 	  $(FLOW_DIR)/spare_list.tsv eco/splice_def.py eco/finish.tcl $(FLOW_COMMON),\
 	  python3 eco/splice_def.py $(ECO_START) $(ECO_FLOW_DIR)/route_alone.def $(ECO_FLOW_DIR)/changed_nets.txt \
-	  --lef $$(echo 'source $(TECH_DIR)/libs.tcl; puts $$tech_lef' | tclsh) --layers $(ECO_FLOW_DIR)/mask_layers.tsv \
+	  --lef $(ECO_TECH_LEF) --layers $(ECO_FLOW_DIR)/mask_layers.tsv \
 	  $(ECO_FLOW_DIR)/final.def && ECO_SPARES=$(FLOW_DIR)/spare_list.tsv $(ECO_ENV) $(PNR_RUN) eco/finish.tcl)
 	@grep -E '^(splice_def|eco finish)' $(LOGS)/eco1_final.log
 	$(call stage,eco1_gds,$(ECO_FLOW_DIR)/final.def flow/merge_gds.py $(TECH_FILES),\
@@ -119,3 +120,22 @@ eco1-frozen: eco1-layout eco1-synth eco1-source
 eco1-handoff: eco1-views
 	@$(MAKE) --no-print-directory -o final -o views -o supply_deck $(ECO_STAGE_VARS) HANDOFF_DIR=$(ECO_DIR)/handoff \
 	  SIGNOFF_IR=build/signoff/$(TOP)_eco1/ir handoff
+
+# BAD INPUT OF THE FROZEN CHECK
+# The change configuration's fault: one net beside the change that the change does not name,
+# routed again on the changed layout in the same way, which the frozen check must fail.
+ECO_FAULT_NET := $(if $(LEVEL_SUFFIX),_126677_,_118542_)
+
+.PHONY: eco1-fault-reroute
+eco1-fault-reroute:
+	echo $(ECO_FAULT_NET) > $(ECO_FLOW_DIR)/fault_nets.txt
+	ECO_ROUTE_IN=$(ECO_FLOW_DIR)/final.def ECO_ROUTE_NETS=$(ECO_FLOW_DIR)/fault_nets.txt \
+	  ECO_ROUTE_OUT=$(ECO_FLOW_DIR)/fault_route.def $(ECO_ENV) $(PNR_RUN) eco/route_alone.tcl > $(ECO_FLOW_DIR)/fault_route.log 2>&1
+	python3 eco/splice_def.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/fault_route.def $(ECO_FLOW_DIR)/fault_nets.txt \
+	  --lef $(ECO_TECH_LEF) $(ECO_FLOW_DIR)/fault.def
+	mv $(ECO_FLOW_DIR)/fault.def $(ECO_FLOW_DIR)/final.def
+
+# SIGN-OFF OF THE CHANGE
+# The command runs on the change's configuration, and the own checks on the changed database.
+signoff: eco1-views eco1-synth eco1-source
+	@$(MAKE) --no-print-directory -o final -o views $(ECO_CHECK_VARS) signoff-1.2.1
