@@ -48,6 +48,7 @@ export DESIGN_FILE := $(if $(LEVEL_SUFFIX),designs/$(LEVEL).json,design.json)
 include tools/tools.mk
 -include tools/sim.mk
 -include tb/bench.mk
+include eco/eco1/source.mk
 
 .PHONY: all tech synth units floorplan pdn scan_swap global_place scan_stitch spares place cts grt route \
   eco spare_swap final ir supply_deck views picture equivalence ci-flow check-floorplan check-floorplan-flipped \
