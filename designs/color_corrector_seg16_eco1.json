@@ -1,0 +1,107 @@
+{
+  "top": "color_corrector_seg16",
+  "files": [
+    "build/seg16/eco1/rtl/cc_pkg.sv",
+    "build/seg16/eco1/rtl/balance_matrix.sv",
+    "build/seg16/eco1/rtl/clock_gate.sv",
+    "build/seg16/eco1/rtl/color_corrector.sv",
+    "build/seg16/eco1/rtl/commit_core.sv",
+    "build/seg16/eco1/rtl/commit_ring.sv",
+    "build/seg16/eco1/rtl/curve_eval.sv",
+    "build/seg16/eco1/rtl/curve_table.sv",
+    "build/seg16/eco1/rtl/curve_tables.sv",
+    "build/seg16/eco1/rtl/key_secondary.sv",
+    "build/seg16/eco1/rtl/lattice_bank.sv",
+    "build/seg16/eco1/rtl/lift_gain.sv",
+    "build/seg16/eco1/rtl/loader_core.sv",
+    "build/seg16/eco1/rtl/loader_ring.sv",
+    "build/seg16/eco1/rtl/lut_interp.sv",
+    "build/seg16/eco1/rtl/output_clip.sv",
+    "build/seg16/eco1/rtl/pixel_lane.sv",
+    "build/seg16/eco1/rtl/range_norm.sv",
+    "build/seg16/eco1/rtl/reset_sync.sv",
+    "build/seg16/eco1/rtl/ring_node.sv",
+    "build/seg16/eco1/rtl/segment_curve.sv",
+    "build/seg16/eco1/rtl/shadow_field.sv",
+    "build/seg16/eco1/rtl/shadow_registers.sv",
+    "build/seg16/eco1/rtl/synchronizer.sv",
+    "build/seg16/eco1/rtl/color_corrector_seg16.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "color_corrector_tb",
+    "files": [
+      "build/seg16/eco1/tb/color_corrector_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/seg16/eco1/tests/cases/seg16"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=lattice",
+      "+test=commits",
+      "+test=curves",
+      "+test=clip",
+      "+test=ring",
+      "+test=units",
+      "+test=aborts",
+      "+test=startmove",
+      "+test=seg8load",
+      "+test=probes +core_period_ns=1.6"
+    ],
+    "defines": {
+      "CC_SEGMENTS": "16"
+    }
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/seg16/eco1/model/ccmodel.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func_seg16.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_gpixels_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": {
+    "CC_SEGMENTS": "16"
+  }
+}
