@@ -44,27 +44,40 @@
          elif op == cc.OP_REG_READ:
              for k in range(len(payload)):
                  self.shadow.status = self.status()
-@@ -692,6 +688,19 @@
+@@ -683,6 +679,7 @@
+     streaming = case.v_mark()
+     case.r_wait(streaming)
+     case.write(cc.ADDR_GAIN, [3000, 6000, 4096])
++    case.write(cc.segment_address(0, 0), [0x1_0000, 100, 200, 300])
+     case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
+     case.write(cc.ADDR_LIFT, [1, 2, 3])
+     case.write(0x000F, [1, 2])
+@@ -692,6 +689,24 @@
      case.r_packet(cc.OP_LATTICE_READ, cc.lattice_address(1, 2))
      case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
      case.read(cc.ADDR_STATUS, masks=[COMMIT_PENDING | CORE_READY | DEFAULTS_PENDING])
 +
 +    # ERRORS takes a clear meanwhile, also at the head of a packet that goes on to CONTROL and NORM_BLACK, whose
-+    # words are refused
++    # words are refused. Of the writable addresses, NORM_BLACK[2], MATRIX[2] and SEG_SLOPE of curve 0, segment 0 each
++    # differ from ERRORS in one address bit, and are refused too.
 +    case.read(cc.ADDR_ERRORS)
-+    spanning = [ERROR['lattice_refused'] | ERROR['write_refused']] + [case.rng.getrandbits(32) for _ in range(30)]
++    spanning = [ERROR['lattice_refused'] | ERROR['write_refused']] + [case.rng.getrandbits(32) for _ in range(32)]
 +    spanning[cc.ADDR_CONTROL - cc.ADDR_ERRORS] = 0x00
-+    spanning[cc.ADDR_NORM_BLACK - cc.ADDR_ERRORS] = 0x0ABC
++    spanning[cc.ADDR_NORM_BLACK - cc.ADDR_ERRORS:] = [0x0ABC, 0x0BCD, 0x0CDE]
 +    case.write(cc.ADDR_ERRORS, spanning)
 +    case.read(cc.ADDR_ERRORS)
 +    case.read(cc.ADDR_CONTROL)
-+    case.read(cc.ADDR_NORM_BLACK)
++    case.read(cc.ADDR_NORM_BLACK, 3)
++    case.write(cc.ADDR_MATRIX, [-1000, 2000, -3000])
++    case.write(cc.segment_address(0, 0, 2), 0x7777)
++    case.read(cc.ADDR_MATRIX, 3)
++    case.read(cc.segment_address(0, 0), 4)
 +    case.write(cc.ADDR_ERRORS, ERROR['bad_address'] | ERROR['commit_refused'])
 +    case.read(cc.ADDR_ERRORS)
      refusals_sent = case.r_mark()
      case.v_frame(case.random_pixels(2 * 256), 64)
      case.v_wait(refusals_sent)
-@@ -771,20 +780,27 @@
+@@ -771,20 +786,27 @@
      case.v_idle(12)
      case.v_frame(case.random_pixels(64), 32)
  
