@@ -1,11 +1,9 @@
 # CHANGE ECO1 ON THE RELEASED LAYOUT
 # The change is made on spares alone, on each level's database of release 1.2.1 as make rebuilds it,
-# in $(ECO_DIR). eco/eco1/source.mk makes the patched copy of the sources there.
-ECO_DIR ?= $(BUILD)/eco1
+# in $(ECO_DIR), where eco/eco1/source.mk makes the patched copy of the sources.
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_LOGS := $(ECO_DIR)/logs
-ECO_CONFIG := signoff/$(TOP)_eco1.toml
 ECO_GATES := eco/eco1/gates_$(TOP).tsv
 ECO_PATCH := eco/eco1/patch_$(TOP).tsv
 ECO_START := $(ECO_DIR)/start.def
@@ -103,7 +101,7 @@ eco1-timing: eco1-layout
 # OWN CHECKS
 # The project's checks read the changed database, its spare list, the patched copy's RTL and
 # design file, and the synthesis of the patched copy for the proof's stages.
-ECO_CHECK_VARS := SIGNOFF_CONFIG=$(ECO_CONFIG) CHECKS_DIR=$(ECO_DIR)/checks FINAL_DB=$(ECO_FLOW_DIR)/final.odb \
+ECO_CHECK_VARS := SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) CHECKS_DIR=$(ECO_DIR)/checks FINAL_DB=$(ECO_FLOW_DIR)/final.odb \
   FINAL_NETLIST=$(ECO_FLOW_DIR)/final.v SPARE_LIST=$(ECO_FLOW_DIR)/spare_list.tsv 'RTL_FILES=$(ECO_RTL_FILES)' \
   SYNTH_DIR=$(ECO_DIR)/synth SYNTH_NETLIST=$(SYNTH_NETLIST) DESIGN_FILE=$(ECO_DESIGN_FILE)
 
@@ -112,7 +110,7 @@ eco1-own-checks: eco1-layout eco1-synth eco1-source
 
 # The command's frozen check of the change alone, in a folder of its own
 eco1-frozen: eco1-layout eco1-synth eco1-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only frozen --out $(BUILD)/signoff/eco1-frozen
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff/eco1-frozen
 
 # HAND-OFF
 # The folder of release 1.3, with the spare list without the used spares and the mask layers that

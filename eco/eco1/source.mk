@@ -20,7 +20,7 @@ ECO_SOURCE_INPUTS := $(ECO_PATCHES) eco/eco1/source.mk \
   $(shell find rtl tb model tests/cases -type f ! -path '*/__pycache__/*' ! -path '*/.pytest_cache/*' | LC_ALL=C sort)
 
 # The model's NumPy runs on one thread, so that writing the programs takes one core.
-ECO_SOURCE_RUN = { rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/tests && cp -r rtl tb model $(ECO_DIR) \
+ECO_SOURCE_RUN = { rm -rf $(addprefix $(ECO_DIR)/,rtl tb model tests) && mkdir -p $(ECO_DIR)/tests && cp -r rtl tb model $(ECO_DIR) \
   && cp -r tests/cases $(ECO_DIR)/tests \
   && $(foreach patch,$(ECO_PATCHES),{ echo "eco1: applying $(patch)" \
     && patch -p1 -d $(ECO_DIR) --batch --forward --no-backup-if-mismatch -i $(CURDIR)/$(patch) \
