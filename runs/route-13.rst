@@ -19,8 +19,9 @@ seg16-10     398ff82   30      8      +29.2  +12.3        1.47 / 1.54  release 1
 Setup and hold are the flow's figures after the ECO at SS and FF, and the drop is the flow's stage at the landings
 chosen for the release (34 um, 13.3 um stripes), VDD / VSS, except for route-12 and seg16-9, which were read at 22 um.
 seg16-9's final database up to the ECO is byte for byte seg16-8's, so the swap changed only the spares and their tie
-nets. route-12 and route-13 differ from route-11 from the clock tree stage on: the M9 mesh changes no signal layer, but
-the tree stage's placement came out different. route-12 was not timed further once its drop missed (runs/landings.rst).
+nets. route-12 differs from route-11 from the clock tree stage on: the M9 mesh changes no signal layer, but the tree
+stage's placement came out different. route-13 differs from the global placement on, whose routing estimate reads the
+M5 straps (runs/clock-trace-route-13.rst). route-12 was not timed further once its drop missed (runs/landings.rst).
 route-13 and seg16-10 are the layouts of commit 4321c00, which ``make signoff`` rebuilt from an empty folder with
 the same final DEFs.
 
@@ -69,7 +70,9 @@ cell list rows of the 1.2 layouts are the check run on their databases.
 The 30-set straps take M5 tracks from the signal wires, and both levels close with less setup slack after the ECO
 than at 25 sets (16.5 and 10.1 ps less), still above the route stage's 10 ps margin. The derivative's RC slack part,
 -19.0 ps on seg16-8 against the 20 ps limit, reads -13.9 ps, and no stage reads more than 2.6 ps optimistic. The base's
-insertion delay rose by 17 ps with the new tree placement, within the 350 ps limit.
+insertion delay rose by 17 ps and the derivative's by 18 ps, within the 350 ps limit. runs/clock-trace-route-13.rst
+traces both rises to another top of the tree on the placement that the straps shift and to the root net's trunk
+routed over a strap set.
 
 Not run
 -------
