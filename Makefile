@@ -287,6 +287,8 @@ SPARE_LIST := $(FLOW_DIR)/spare_list.tsv
 OWN_CHECKS := scan_chains scan_flush reset_x clock_insertion utilization vt_mix cell_list rc_correlation stage_margins \
   route_equivalence
 SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
+# The estimate view prices the global route that the database keeps from the flow.
+ESTIMATE_DB = $(FINAL_DB)
 
 .PHONY: signoff signoff-1.2.1 own-checks check-slacks rc-trials layer-rc-fit grid-trials integration-figures own-check-faults $(addprefix check-,$(OWN_CHECKS))
 
@@ -354,7 +356,8 @@ check-slacks: final
 	@rm -rf $(CHECKS_DIR)/slacks
 	@mkdir -p $(CHECKS_DIR)/slacks
 	@for view in $(SLACK_VIEWS); do \
-	  CHECK_STAGE=$$view CHECK_DB=$(FINAL_DB) CHECK_OUT=$(CHECKS_DIR)/slacks $(PNR_RUN) scripts/endpoint_slacks.tcl \
+	  db=$$([ $$view = estimate ] && echo $(ESTIMATE_DB) || echo $(FINAL_DB)); \
+	  CHECK_STAGE=$$view CHECK_DB=$$db CHECK_OUT=$(CHECKS_DIR)/slacks $(PNR_RUN) scripts/endpoint_slacks.tcl \
 	    > $(CHECKS_DIR)/slacks/$$view.log 2>&1 || rm -f $(CHECKS_DIR)/slacks/$$view.tsv; \
 	  grep '^endpoint slacks' $(CHECKS_DIR)/slacks/$$view.log || \
 	    echo "endpoint slacks: $$view failed ($(CHECKS_DIR)/slacks/$$view.log)"; \

@@ -100,10 +100,13 @@ eco1-timing: eco1-layout
 
 # OWN CHECKS
 # The project's checks read the changed database, its spare list, the patched copy's RTL and
-# design file, and the synthesis of the patched copy for the proof's stages.
+# design file, and the synthesis of the patched copy for the proof's stages. The changed database
+# is read from its DEF and keeps no global route, so the pre-route estimate that the RC check
+# compares with is the start database's, which differs from it in the changed ring nets alone.
 ECO_CHECK_VARS := SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) CHECKS_DIR=$(ECO_DIR)/checks FINAL_DB=$(ECO_FLOW_DIR)/final.odb \
   FINAL_NETLIST=$(ECO_FLOW_DIR)/final.v SPARE_LIST=$(ECO_FLOW_DIR)/spare_list.tsv 'RTL_FILES=$(ECO_RTL_FILES)' \
-  SYNTH_DIR=$(ECO_DIR)/synth SYNTH_NETLIST=$(SYNTH_NETLIST) DESIGN_FILE=$(ECO_DESIGN_FILE)
+  SYNTH_DIR=$(ECO_DIR)/synth SYNTH_NETLIST=$(SYNTH_NETLIST) DESIGN_FILE=$(ECO_DESIGN_FILE) \
+  ESTIMATE_DB=$(FLOW_DIR)/final.odb
 
 eco1-own-checks: eco1-layout eco1-synth eco1-source
 	@$(MAKE) --no-print-directory -o final $(ECO_CHECK_VARS) own-checks
