@@ -579,7 +579,7 @@ TEST_PYTHON := /usr/bin/python3
 CI_THREADS := 7
 CI_LEVELS := color_corrector color_corrector_seg16
 CI_STEPS := ci-signoff ci-flow check-floorplan check-floorplan-unchained ci-early ci-spares ci-release-rtl \
-  $(if $(LEVEL_SUFFIX),,ci-model)
+  ci-eco1-source ci-eco1-layout $(if $(LEVEL_SUFFIX),,ci-model)
 
 # Each level's netlist from today's RTL must equal the RTL of the release that brought the level:
 # release 1.0 (commit b4b0b7b) for the base, release 1.1 (commit 4ab6472) for the derivative.
@@ -587,7 +587,7 @@ RELEASE_1_0 := b4b0b7b
 RELEASE_1_1 := 4ab6472
 RELEASE_RTL_COMMIT := $(if $(LEVEL_SUFFIX),$(RELEASE_1_1),$(RELEASE_1_0))
 
-.PHONY: ci ci-level ci-signoff ci-model ci-early ci-spares ci-release-rtl
+.PHONY: ci ci-level ci-signoff ci-model ci-early ci-spares ci-release-rtl ci-eco1-source ci-eco1-layout
 
 ci:
 	@mkdir -p build/ci
@@ -598,7 +598,7 @@ ci:
 	@failed=$$(cat build/ci/*.log | grep -c '^ci: .* FAILED in'); \
 	passed=$$(cat build/ci/*.log | grep -c '^ci: .* passed in'); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(CI_LEVELS)) * 7 + 1 )) ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(CI_LEVELS)) * 9 + 1 )) ]
 
 ci-level:
 	@for step in $(CI_STEPS); do \
@@ -637,3 +637,12 @@ ci-release-rtl: synth
 
 # CHANGE ECO1
 include eco/eco1/layout.mk
+
+# The change eco1: its patch applied to the copy without a layout, with the command's source checks
+# on the change configuration, then the change on the level's final layout with its frozen check.
+ci-eco1-source:
+	$(MAKE) --no-print-directory eco1-signoff-source
+
+ci-eco1-layout: final
+	$(MAKE) --no-print-directory eco1-frozen
+
