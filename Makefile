@@ -200,6 +200,7 @@ handoff-folder: views supply_deck
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(addprefix $(FLOW_DIR)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/spare_list.tsv $(HANDOFF_DIR)/$(TOP)_spares.tsv
+	$(if $(HANDOFF_EXTRA),cp $(HANDOFF_EXTRA) $(HANDOFF_DIR))
 	cp $(TECH_DIR)/*.tcl $(TECH_MARGINS) $(HANDOFF_DIR)/tech
 	cp runs/correlation-*.rst $(HANDOFF_DIR)/runs
 	@mkdir -p $(HANDOFF_DIR)/supply

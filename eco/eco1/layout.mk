@@ -120,7 +120,7 @@ eco1-frozen: eco1-layout eco1-synth eco1-source
 # the change touches
 eco1-handoff: eco1-views
 	@$(MAKE) --no-print-directory -o final -o views -o supply_deck $(ECO_STAGE_VARS) HANDOFF_DIR=$(ECO_DIR)/handoff \
-	  SIGNOFF_IR=build/signoff/$(TOP)_eco1/ir handoff
+	  SIGNOFF_IR=build/signoff/$(TOP)_eco1/ir 'HANDOFF_EXTRA=$(ECO_PATCH) $(ECO_FLOW_DIR)/mask_layers.tsv' handoff
 
 # BAD INPUT OF THE FROZEN CHECK
 # The change configuration's fault: one net beside the change that the change does not name,
