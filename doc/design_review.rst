@@ -277,3 +277,89 @@ production masters and adds a cell-list check (doc/plan.rst, section Corrective 
        straps under the dense band and mended on both levels by the strap count, and each new layout is judged on
        every figure against route-11 and seg16-8.
      - runs/route-13.rst (before-and-after table of both levels); runs/landings.rst
+
+
+Review of the change eco1
+-------------------------
+
+Cases EC-1 to EC-6 concern release 1.3, the metal-only change eco1 of both levels of release 1.2.1 (doc/plan.rst,
+section Metal-only change eco1, and runs/eco1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - A change made on a database that differs from the release's, by a rebuild with another setting or tool, gives
+       masks that fit no wafer of the release. A plain hash of the GDS cannot tell, because the GDS writer stores the
+       date, so two merges of one DEF never match and the comparison is soon ignored.
+     - high
+     - The change starts only from the release's final DEF and GDS as make rebuilds them. eco/eco1/start.tsv holds
+       each level's DEF SHA-256 and its GDS SHA-256 with the dates of the BGNLIB and BGNSTR records masked, and
+       ``make eco1-start`` stops on any difference.
+     - ``make eco1-start`` on both levels; ``make eco1-start-fault`` (the release DEF with one byte changed stops the
+       start); two merges of the base's DEF with different raw GDS hashes and equal masked ones (runs/eco1.rst)
+   * - EC-2
+     - The router moves neighbouring wires and clock trunks whenever it routes, so a change routed in the flow
+       changes nets that it does not name, and their layers' masks, and a frozen check wide enough to pass that
+       would also pass a moved clock trunk.
+     - high
+     - Every net but the changed ones is held as special wiring with its own shapes, and global and detailed routing
+       run on the changed nets alone. Their wires are spliced into the start DEF, which fails if any other net comes
+       back with regular wires. The change configurations' ``[frozen]`` table compares M1 to M9 with the start DEF and
+       excepts exactly the 22 changed nets of the level, with goals of no cell added, removed, resized or moved and at
+       most 22 nets routed again.
+     - ``make eco1-layout`` (0 router violations on both levels); ``make eco1-frozen`` (frozen check PASS, 25 of 25
+       items, on the base); the fault ``rerouted_neighbour`` of each change configuration (``make
+       eco1-fault-reroute``), which must fail ``frozen``
+   * - EC-3
+     - A spare gate tapped onto a net that matched the wanted function in simulation can differ from it in a case the
+       vectors did not draw, and the derivative's ring node was synthesized differently from the base's, so the
+       base's gates do not fit it.
+     - medium
+     - Each level has its own gates and rewired pins (eco/eco1/gates_LEVEL.tsv). The net finding of
+       eco/eco1/find_nets.py only guides the choice. The changed netlist, unused spares stripped, must be proved
+       equal to the patched RTL. The spares are the nearest free ones of the gate's master, and the committed patch
+       table must be the one derived on the start database.
+     - the equivalence proof of each level's changed netlist against the patched RTL with ``scan_en`` at 0
+       (EQUIVALENT on both); ``make eco1-derive``; the own check ``route_equivalence`` and the sign-off's ``equiv``
+       under ``make signoff``
+   * - EC-4
+     - The new gates add delay to the ring's read data and the ERRORS and refused-write flags and load to the nets
+       they tap, and the flow does not time the changed layout again, so a lost margin on a rewired pin or a
+       tapped net's other loads would go unseen.
+     - medium
+     - Every endpoint in the fan-out of a changed net, through combinational cells of both netlists, is timed on the
+       start and the changed database with extracted wires, setup at SS and hold at FF in both modes, and must keep
+       the route stage's 10 ps of setup and 12 ps of hold. The endpoints behind the new gates are listed apart.
+     - ``make eco1-timing``: 892 of 892 and 1,061 of 1,061 endpoints timed, none below the margins, worst setup +687.0
+       and +602.4 ps, worst hold +24.9 and +24.4 ps (runs/eco1.rst)
+   * - EC-5
+     - The release's bench passes whether or not the change is in, so a change that does nothing, or a compare of
+       the ERRORS address that lets a neighbouring address through, passes. The release's ``commits`` program also
+       wrote LIFT three words long after a ring reset with only its first word frozen, where the model called the
+       other two refused and the RTL took them; nothing read LIFT before it was rewritten.
+     - medium
+     - The patched model writes the programs of the change. New ``commits`` cases write a 33-word packet from ERRORS
+       through CONTROL and NORM_BLACK at a pending commit, write NORM_BLACK[2], MATRIX[2] and a SEG_SLOPE, each one
+       address bit from ERRORS, while frozen, and clear ERRORS while the defaults are pending. The changed runs must
+       fail on the release RTL, and the LIFT write is replaced. The two changed runs also run on the changed netlist.
+     - ``make eco1-bench-unpatched`` (``ring`` and ``commits`` fail on the release RTL); the bench on the patched
+       copy (10 of 10 runs and 12 of 12); the sign-off's lock, design, bench, coverage and mutants on both change
+       configurations (``make eco1-signoff-source``: mutants 30 of 30 and 20 of 20 on each level, coverage 99.64% of
+       lines and 99.71% of branches); ``make eco1-bench-netlist`` (both runs pass on the changed netlist)
+   * - EC-6
+     - A later commit to rtl/, tb/ or model/ can leave the patches no longer applying, or the change no longer
+       reproducing on the release layout, and only a full ``make signoff`` would show it. A change made in rtl/
+       itself would take release 1.2.1 out of the checkout.
+     - medium
+     - rtl/, tb/ and model/ stay release 1.2.1's, the change is a set of patches applied to a copy, which stops when a
+       patch does not apply, and ``make signoff-1.2.1`` still builds and signs off the release. CI builds the change
+       on both levels.
+     - CI steps ``ci-eco1-source`` (the change configurations' lock, design, bench, coverage and mutants) and
+       ``ci-eco1-layout`` (the change and its frozen check on each level's final layout)

@@ -4,7 +4,8 @@ Color corrector interface
 The color corrector takes two R'G'B' pixels per ``clk`` cycle on a 72-bit stream, corrects them and puts them out on a second
 stream exactly ``LATENCY`` = 39 cycles later. All control, the segment tables and the 3D lattice are written over a 32-bit
 register ring clocked by ``ring_clk``. This document gives everything that can be seen at the ports, fully enough to verify
-the block from it. The arithmetic of each unit is in the plan (doc/plan.rst, section "Arithmetic").
+the block from it. The arithmetic of each unit is in the plan (doc/plan.rst, section "Arithmetic"). It describes
+revision 2 of the block (release 1.3), and section "Revisions" gives where revision 1 (releases 1.0 to 1.2.1) differs.
 
 Ports
 -----
@@ -109,7 +110,7 @@ A corrector therefore never takes a response, however many correctors follow the
 Bit       Name              Set when
 ========= ================= ===============================================================================
 0         address fault     a payload word addressed no register, or addressed a read-only one in a write
-1         write refused     a register write found the shadow registers frozen (see "Commit")
+1         write refused     a write to a shadow register found them frozen (see "Commit")
 2         refused           a lattice access or a commit was refused (see the refusal rules)
 3         packet fault      reserved OP, or LEN not as the table requires; the operation was not started
 ========= ================= ===============================================================================
@@ -132,13 +133,14 @@ Register map
 Addresses are word addresses. A write takes the field's low bits from the payload word and ignores the rest. A read
 returns the field sign-extended (signed fields) or zero-extended to 32 bits. Reading an address that holds no register
 returns 0 and sets the address fault. The address of payload word *k* is ADDR + *k* modulo 2^16. SEG_START reads with
-``shift`` in bits [17:16], ``start`` in [15:0] and bits [31:18] zero. All registers below 0x0080 and the segment tables are shadow registers in the
-``ring_clk`` domain; the values that process video are their active copies in the ``clk`` domain, loaded by a commit.
+``shift`` in bits [17:16], ``start`` in [15:0] and bits [31:18] zero. The writable registers from CONTROL to CLIP_HI
+and the segment tables are shadow registers in the ``ring_clk`` domain; the values that process video are their active
+copies in the ``clk`` domain, loaded by a commit. ERRORS is a ring register of its own and has no active copy.
 
 ===================== ================= ====== ======== ===========================================================================
 Address               Name              Width  Reset    Description
 ===================== ================= ====== ======== ===========================================================================
-0x0000                ID                32     RO       0x4343_0001
+0x0000                ID                32     RO       0x4343_0002 (revision 2, see "Revisions")
 0x0001                STATUS            6      RO       status bits, below
 0x0002                ERRORS            7      0        sticky error flags, write 1 to clear
 0x0003                CONFIG            16     RO       [7:0] SEGMENTS, [15:8] LATENCY (39)
@@ -200,7 +202,7 @@ the first cycle after the reset:
 === ====================== =================================================================================
 Bit Name                   Event
 === ====================== =================================================================================
-0   write_refused          a register write found the shadow registers frozen
+0   write_refused          a write to a shadow register found them frozen
 1   lattice_refused        a lattice access was refused
 2   lattice_dropped        the core dropped a lattice access because the lattice was enabled in its cycle
 3   commit_aborted         a commit ended without loading, cancelled by a ring reset or cut by a core reset
@@ -209,8 +211,11 @@ Bit Name                   Event
 6   commit_refused         a commit was refused
 === ====================== =================================================================================
 
-Writing a read-only register has no effect and is an address fault. While the shadow registers are frozen, every write to
-a writable address is refused, ERRORS included. A word that addresses no writable register is an address fault only.
+Writing a read-only register has no effect and is an address fault. While the shadow registers are frozen (see
+"Commit" and "Resets"), every write to a shadow register is refused. A write to ERRORS is taken while they are frozen
+as at any other time: it clears the bits written as 1, is not answered "write refused" and does not set
+write_refused, and an event in the cycle of the clear still wins. A word that addresses no writable register is an
+address fault only, frozen or not.
 
 Commit
 ------
@@ -223,8 +228,9 @@ idle cycle. A commit at once loads every stage in one ``clk`` cycle; beats insid
 processed with a mix of old and new values.
 
 A commit is acted on when its status word passes. From then until its handshake returns to idle, STATUS.commit_pending is
-set and the shadow registers are frozen: register writes are refused, answered with "write refused", and set
-ERRORS.write_refused. The request reaches the core within 4 ``clk`` cycles. A start-of-frame beat taken at ``vid_in`` at
+set and the shadow registers are frozen: writes to them, CONTROL included, are refused, answered with "write
+refused", and set ERRORS.write_refused. Writes to ERRORS are taken (see "Register map"). The request reaches the core
+within 4 ``clk`` cycles. A start-of-frame beat taken at ``vid_in`` at
 least 10 ``clk`` cycles after the ``ring_clk`` edge that took the status word is the one that loads a commit at frame;
 an earlier one may or may not. The core acknowledges once the start-of-frame beat has left the last stage, and
 commit_pending clears within 6 ``ring_clk`` cycles of that.
@@ -306,8 +312,8 @@ Ring reset alone (``ring_rst_n``):
 - with a commit pending, the request stays up and is cancelled: a commit at frame whose start-of-frame beat has not begun
   loading ends without loading (commit_aborted is set), and one that has begun completes. Meanwhile STATUS.defaults_pending
   is set and the shadow registers keep their values, so the core never loads a mixture. When the handshake has returned to
-  idle, the shadow registers take their defaults and defaults_pending clears. Until then register writes and commits are
-  refused;
+  idle, the shadow registers take their defaults and defaults_pending clears. Until then the shadow registers are
+  frozen, so writes to them and commits are refused, while a write to ERRORS is taken;
 - a lattice access in flight completes; the data of a read is discarded.
 
 A ring reset cancels only a commit at frame. An at-once commit, and a commit at frame whose promotion reached the core
@@ -333,7 +339,7 @@ Requests that meet
 =============================================== ========================================================================
 Case                                            Outcome
 =============================================== ========================================================================
-register write while a commit is pending        refused, not written, write_refused set
+shadow register write while frozen              refused, not written, write_refused set
 register read while a commit is pending         performed, returns the frozen shadow value
 lattice access while a commit is pending        refused
 lattice access while the lattice is enabled     refused; the core guard drops any that still reaches it
@@ -347,7 +353,11 @@ write to a read-only register                   address fault, no effect
 reserved OP or wrong LEN                        packet fault, nothing started, payload forwarded unchanged
 header before the last word of a taken packet   the old packet is cut short, bad_packet set
 response arriving at any corrector              forwarded unchanged
-write of ERRORS in the cycle that sets a flag   the flag stays set
+write of ERRORS while frozen                    taken: the bits written as 1 clear, no "write refused" in the status,
+                                                write_refused not set (revision 1: refused, see "Revisions")
+write packet from ERRORS on while frozen        the ERRORS word is taken, and every later word to a shadow register
+                                                is refused and sets write_refused
+write of ERRORS in the cycle that sets a flag   the flag stays set, frozen or not
 core reset during a commit                      the commit ends without loading, after the core leaves reset
 ring reset during a commit                      see "Resets"
 =============================================== ========================================================================
@@ -362,12 +372,12 @@ the ID and CONFIG values and the number of segment registers are all that differ
 =========================== ======== ============ ========
 Level                       Segments ID           CONFIG
 =========================== ======== ============ ========
-``color_corrector``         8        0x4343_0001  0x2708
-``color_corrector_seg16``   16       0x4343_1001  0x2710
+``color_corrector``         8        0x4343_0002  0x2708
+``color_corrector_seg16``   16       0x4343_1002  0x2710
 =========================== ======== ============ ========
 
-ID holds 0x4343 in bits [31:16], the variant in [15:8] (0x00 for 8 segments, 0x10 for 16) and the revision, 1, in
-[7:0]. CONFIG holds the segment count in [7:0] and LATENCY in [15:8].
+ID holds 0x4343 in bits [31:16], the variant in [15:8] (0x00 for 8 segments, 0x10 for 16) and the revision in [7:0],
+2 in release 1.3 (see "Revisions"). CONFIG holds the segment count in [7:0] and LATENCY in [15:8].
 
 Segment registers
 ~~~~~~~~~~~~~~~~~
@@ -434,3 +444,25 @@ bt1886 gamma     16       39.24     6        9.81        27.92               yes
 
 At 16 segments the worst gamma error falls to about a third: 50, 16 and 10 codes for PQ, HLG and BT.1886 against 150,
 45 and 30 at 8. As at 8 segments, the worst gamma errors lie near black, at inputs below 100.
+
+Revisions
+---------
+
+ID[7:0] gives the revision. Both levels share it, and nothing at the ports but ID and the rule for ERRORS below tells
+the two revisions apart.
+
+======== ============ =========== ================= ===========================
+Revision Releases     ID, base    ID, derivative    A write to ERRORS while
+                                                    the shadows are frozen
+======== ============ =========== ================= ===========================
+1        1.0 to 1.2.1 0x4343_0001 0x4343_1001 (from refused
+                                  release 1.1)
+2        1.3          0x4343_0002 0x4343_1002       taken
+======== ============ =========== ================= ===========================
+
+In revision 1 a write to ERRORS while the shadow registers are frozen is refused like a write to a shadow register:
+it clears no bit, the status word has "write refused" set, and ERRORS.write_refused is set. A write packet that
+clears ERRORS during a commit or while the defaults are pending therefore leaves every flag set and adds
+write_refused. Revision 2 takes that write, as "Register map" gives. Every other rule of this document holds for both
+revisions. Software that must run on both reads ID first and, on revision 1, clears ERRORS only while
+STATUS.commit_pending and STATUS.defaults_pending are both clear.

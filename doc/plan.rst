@@ -606,6 +606,113 @@ cells), with RVT allowed only for the hold buffers and the physical-only cells k
 or inverter there that is not a clock cell of x4 or more, and on any other cell with an input on a clock net but a
 clock gate's CLK, a flop's clock pin and a macro's clock pin.
 
+Metal-only change eco1
+----------------------
+
+Release 1.3 changes both levels of release 1.2.1 (commit c786b90) in the metal and via masks alone, with spare cells
+of the released layouts as its only new gates:
+
+- ERRORS takes writes while the shadow registers are frozen. A write clears the bits written as 1, is not answered
+  "write refused" and does not set ERRORS.write_refused. Writes to every shadow register, CONTROL included, stay
+  refused while frozen, and an event in the cycle of a clear still wins.
+- ID's revision field [7:0] reads 2, so ID is 0x4343_0002 on the base and 0x4343_1002 on the derivative.
+
+Nothing else changes at the ports (doc/interface.rst, section Revisions).
+
+The shadow registers are frozen so that the core copies a set that cannot move while it loads. ERRORS has no active
+copy, so freezing it protects nothing, and in revision 1 a controller that clears the flags during a commit or while
+the defaults are pending loses the clear and gains write_refused. The revision field lets software tell the two apart.
+The change is made in metal because the chip carries 16 copies of the block and is mended after tape-out by metal
+changes (section Respin, Spare cells). Release 1.2.1 stays the base-layer release of both levels.
+
+Function and patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the RTL the change is one term of ``ring_node``, a refusal only when the shadows are frozen and the address is not
+ERRORS, which both the refusal and ``reg_write`` take, and ID_VALUE in ``cc_pkg``. It is kept as a patch,
+eco/eco1/rtl.patch, beside the patches of the testbench and the model (tb.patch, model.patch). eco/eco1/source.mk
+applies them to a copy of rtl/, tb/, model/ and tests/cases in the change's folder (build/eco1 and build/seg16/eco1),
+and the patched model writes the bench programs there again. rtl/, tb/ and model/ stay those of release 1.2.1, so
+the release's layouts, its runs and the proofs against releases 1.0 and 1.1 (``make ci-release-rtl``) still hold.
+
+The change configurations, signoff/color_corrector_eco1.toml and signoff/color_corrector_seg16_eco1.toml, are each
+level's configuration with the copy's design file (designs/LEVEL_eco1.json), the change's synthesis, DEF and GDS, and
+the frozen table below. Two bench runs change: ``ring`` reads the new ID and ``commits`` writes ERRORS while frozen.
+Both must fail on the release RTL (``make eco1-bench-unpatched``) and pass on the copy.
+
+Start database
+~~~~~~~~~~~~~~
+
+Masks drawn against another database would not fit the wafers of this one, so the change starts only from the
+release's final DEF and GDS as make rebuilds them. eco/eco1/start.tsv holds each level's DEF SHA-256 and its GDS
+SHA-256 with the dates of the BGNLIB and BGNSTR records masked, because the GDS writer stores the date and two merges of
+one DEF differ there alone. ``make eco1-start`` compares both (eco/check_start.py) and copies the DEF as the change's
+start. ``make eco1-start-fault`` gives it the release DEF with one byte changed, on which it must stop.
+
+Spare choice
+~~~~~~~~~~~~
+
+Each level's new logic is written in eco/eco1/gates_LEVEL.tsv as gates (INV, NAND2, NOR2, NOR3) on named nets of the
+release netlist, and pins of existing cells moved to new nets. Synthesis shaped the ring node differently on the two
+levels, so the base takes 7 gates and the derivative 8. eco/eco1/find_nets.py simulates the release netlist and lists
+the nets that carry the functions the change needs (address is ERRORS or ID, write word, read word, shadows frozen,
+ring reset, the ERRORS clear enable, the refused-write term). Those matches only guide the choice. The proof of the
+changed netlist against the patched RTL settles it.
+
+eco/derive_spares.py places the gates in the order of the file. Each takes the free spare of its master (INVx1,
+NAND2xp5, NOR2xp67 or NOR3x1) nearest, in Manhattan distance, to the mean place of the cells on the nets it joins,
+with the spares already taken for earlier gates on those nets counted among them. A spare is free while its inputs
+are tied and its output is open. The committed patch table, eco/eco1/patch_LEVEL.tsv, must equal the table derived on
+the start database (``make eco1-derive``). On islands 21 um apart no gate lies more than 18.4 um from its logic. No
+gate needs a flop, so no spare flop is taken and no scan chain changes.
+
+Route of the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change must move only the wires of the nets whose pins change: the nets that the spare gates tap, the nets that
+the rewired pins leave, the new nets and the tie nets of the spares taken. The router moves neighbouring wires and
+clock trunks whenever it routes (the spare swap's route of tie nets alone moved 159 signal nets beside them on
+route-11, runs/route-13.rst). eco/route_alone.tcl therefore holds every other net as special wiring with its own
+shapes and runs global and detailed routing on the changed nets alone. eco/splice_def.py puts their wires into the
+start DEF, fails if any other net comes back with regular wires, and writes the mask layers that a changed net
+occupies before or after the change. eco/finish.tcl writes the spare list without the spares taken, the database and
+the netlist, and checks the antennas.
+
+Frozen table and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each change configuration's ``[frozen]`` table compares the changed layout with the start DEF and keeps the ports,
+placement, base layers, clock tree, pins, pin order and outline. Every layer from M1 to M9 with its vias is compared,
+and only the 22 changed nets of the level, which ``except`` names, may differ there. Its goals allow no cell added,
+removed, resized or moved, and at most 22 nets routed again. The configuration's fault ``rerouted_neighbour`` (``make
+eco1-fault-reroute``) routes one net beside the change again in the same way, ``_118542_`` on the base and
+``_126677_`` on the derivative, and the frozen check must fail on it.
+
+Endpoint margins
+~~~~~~~~~~~~~~~~
+
+The new gates add delay to the ring's read data bits 0 and 1, the ERRORS flags and the refused-write flag, and load
+to the nets they tap. ``make eco1-timing`` times every endpoint in the fan-out of a changed net, traced through
+combinational cells of both netlists (eco/fanout_endpoints.py): 892 on the base and 1,061 on the derivative. Each is
+timed on the start and on the changed database with extracted wires, setup at SS and hold at FF, in both modes, and
+must keep the route and ECO stage's margins, 10 ps of setup and 12 ps of hold (tech/stage_margins.tsv), to which the
+release layouts closed. The ten endpoints behind the new gates and rewired pins of each level (``out_data[0]``,
+``out_data[1]``, ``write_refused`` and ``errors[0]`` to ``errors[6]``) are listed apart. They are ``ring_clk`` paths
+of a 10 ns period, and they and every other fan-out endpoint keep those margins (runs/eco1.rst).
+
+What stays as in 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cells, their places and masters, the clock trees, the scan chains, the pins, the outline, the power grid, the
+landings, the constraints, modes and budgets are release 1.2.1's, and so are the base layers and M8, V7, V8 and M9.
+The spares not taken stay spares, 2,713 on the base and 2,932 on the derivative.
+
+``make signoff-1.2.1`` builds and signs off release 1.2.1 as released from main, as commit c786b90 does. ``make
+signoff`` rebuilds the release database, checks its hashes, applies the change and signs off the change configuration,
+with the own checks on the changed database. Those checks read the changed database, its spare list and the copy's
+RTL. The RC check compares with the start database's pre-route estimate, because the changed database is read from its
+DEF and keeps no global route, and the two differ only in the changed ring nets.
+
 Verification
 ------------
 
