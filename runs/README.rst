@@ -59,6 +59,8 @@ signoff-12 (signoff-12.rst)         4321c00    sign-off     +39.4       0       
 signoff-13 (signoff-12.rst)         4321c00    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
 release-5 (release-1.2.1.rst)       c786b90    sign-off     +39.4       0          +11.0      n/a      0     n/a         n/a
 release-6 (release-1.2.1.rst)       c786b90    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
+eco1-route-13 (eco1.rst)            931d872    metal change @@B_SETUP@@ n/a        @@B_HOLD@@ n/a      0     as route-13 137,800
+eco1-seg16-10 (eco1.rst)            931d872    metal change @@D_SETUP@@ n/a        @@D_HOLD@@ n/a      0     as seg16-10 170,216
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
@@ -91,3 +93,9 @@ stage only, which read 1.91% on VSS at 22 um landings (landings.rst). seg16-9 is
 seg16-8 up to the ECO. signoff-12 and signoff-13 are ``make signoff`` of the base and the derivative from an empty build
 folder on commit 4321c00, both SIGNOFF PASS with all ten own checks passing (signoff-12.rst). release-5 and release-6 are the
 release runs of the sign-off command on commit c786b90, base and derivative, both SIGNOFF PASS (release-1.2.1.rst).
+
+Release 1.3's layouts are eco1-route-13 and eco1-seg16-10, the change eco1 made on the final databases of route-13
+and seg16-10 in metal alone, with the changed nets routed alone (eco1.rst). The change adds, removes and moves no cell,
+so their area and instances are the release layouts'. The flow does not time a change again, so their setup and hold
+are those of their sign-off runs, @@B_RUN@@ and @@D_RUN@@, at SS and FF, and DRC counts the violations of the route of
+the changed nets.
