@@ -70,7 +70,8 @@ def read_gates(path):
         if row[0] == "rewire":
             rewires.append((row[1], dict(item.split("=", 1) for item in row[2].split())))
         else:
-            gates.append((row[0], row[1], dict(item.split("=", 1) for item in row[2].split())))
+            near = row[3] if len(row) > 3 else ""
+            gates.append((row[0], row[1], dict(item.split("=", 1) for item in row[2].split()), near))
     return gates, rewires
 
 
@@ -103,10 +104,16 @@ def main():
     used = set()
     placed = {}
     rows = []
-    for name, kind, pins in gates:
+    for name, kind, pins, near in gates:
         master = KINDS[kind]
         points = []
-        for pin, net in pins.items():
+        # A gate with an instance in its fourth column goes next to that instance, the weak driver of
+        # its input, so that the driver's net grows least.
+        if near:
+            if near not in places:
+                sys.exit(f"derive_spares: gate {name} is to go near {near}, which is not placed")
+            points.append(places[near][:2])
+        for pin, net in ([] if points else pins.items()):
             if net in nets:
                 points.extend(places[instance][:2] for instance in nets[net] if instance in places)
             points.extend(places[instance][:2] for instance in reached.get(net, []))

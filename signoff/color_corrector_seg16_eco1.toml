@@ -60,8 +60,8 @@ layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 except = [
   "_047740_", "_099964_", "_099965_", "_100900_", "_100928_", "_126676_", "_143098_", "_144999_", "eco1_id_read",
   "eco1_out_data0", "eco1_out_data0_n", "eco1_out_data1", "eco1_out_data1_n", "eco1_write_refused_word",
-  "eco1_write_refused_word_n", "eco1_write_word_n", "net6539", "spare_043_low0", "spare_043_low1", "spare_055_low1",
-  "spare_072_low0", "spare_072_low1"
+  "eco1_write_refused_word_n", "eco1_write_word_n", "net6539", "spare_043_low0", "spare_043_low1", "spare_055_low0",
+  "spare_055_low1", "spare_072_low0", "spare_072_low1"
 ]
 reason = "the nets that the change eco1 connects to its spare gates or rewires (eco/eco1/patch_color_corrector_seg16.tsv), the used spares' tie nets among them, each routed again alone with every other net held"
 
@@ -83,7 +83,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 23
 
 # BAD INPUT OF THE FROZEN CHECK
 [[fault]]

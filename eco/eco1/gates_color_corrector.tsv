@@ -1,4 +1,4 @@
-gate	kind	connections
+gate	kind	connections	near
 write_word	INV	A=_079705_ Y=eco1_write_word
 frozen_n	NAND2	A=_058207_ B=_098577_ Y=eco1_frozen_n
 id_read	NOR3	A=_079711_ B=_079650_ C=_033909_ Y=eco1_id_read

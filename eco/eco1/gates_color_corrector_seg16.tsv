@@ -1,5 +1,5 @@
-gate	kind	connections
-write_word_n	INV	A=_099964_ Y=eco1_write_word_n
+gate	kind	connections	near
+write_word_n	INV	A=_099964_ Y=eco1_write_word_n	_208277_
 write_refused_word	INV	A=_126676_ Y=eco1_write_refused_word
 write_refused_word_n	NAND2	A=eco1_write_refused_word B=_100928_ Y=eco1_write_refused_word_n
 id_read	NOR3	A=_099965_ B=_100900_ C=_047740_ Y=eco1_id_read
