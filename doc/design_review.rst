@@ -312,8 +312,8 @@ section Metal-only change eco1, and runs/eco1.rst).
      - Every net but the changed ones is held as special wiring with its own shapes, and global and detailed routing
        run on the changed nets alone. Their wires are spliced into the start DEF, which fails if any other net comes
        back with regular wires. The change configurations' ``[frozen]`` table compares M1 to M9 with the start DEF and
-       excepts exactly the 22 changed nets of the level, with goals of no cell added, removed, resized or moved and at
-       most 22 nets routed again.
+       excepts exactly the changed nets of the level (22 on the base, 23 on the derivative), with goals of no cell added,
+       removed, resized or moved and at most that count of nets routed again.
      - ``make eco1-layout`` (0 router violations on both levels); ``make eco1-frozen`` (frozen check PASS, 25 of 25
        items, on the base); the fault ``rerouted_neighbour`` of each change configuration (``make
        eco1-fault-reroute``), which must fail ``frozen``

@@ -661,8 +661,10 @@ changed netlist against the patched RTL settles it.
 
 eco/derive_spares.py places the gates in the order of the file. Each takes the free spare of its master (INVx1,
 NAND2xp5, NOR2xp67 or NOR3x1) nearest, in Manhattan distance, to the mean place of the cells on the nets it joins,
-with the spares already taken for earlier gates on those nets counted among them. A spare is free while its inputs
-are tied and its output is open. The committed patch table, eco/eco1/patch_LEVEL.tsv, must equal the table derived on
+with the spares already taken for earlier gates on those nets counted among them. A gate that loads a weak driver
+names that driver in the gates file and takes the spare nearest it instead, so that the driver's net grows least: the
+derivative's inverter of the write word, driven by a NOR5xp2, broke the 320 ps slew limit at SS from 17.8 um away and
+meets it from 6.4 um. A spare is free while its inputs are tied and its output is open. The committed patch table, eco/eco1/patch_LEVEL.tsv, must equal the table derived on
 the start database (``make eco1-derive``). On islands 21 um apart no gate lies more than 18.4 um from its logic. No
 gate needs a flop, so no spare flop is taken and no scan chain changes.
 
@@ -683,8 +685,8 @@ Frozen table and goals
 
 Each change configuration's ``[frozen]`` table compares the changed layout with the start DEF and keeps the ports,
 placement, base layers, clock tree, pins, pin order and outline. Every layer from M1 to M9 with its vias is compared,
-and only the 22 changed nets of the level, which ``except`` names, may differ there. Its goals allow no cell added,
-removed, resized or moved, and at most 22 nets routed again. The configuration's fault ``rerouted_neighbour`` (``make
+and only the changed nets of the level (22 on the base, 23 on the derivative), which ``except`` names, may differ
+there. Its goals allow no cell added, removed, resized or moved, and at most that count of nets routed again. The configuration's fault ``rerouted_neighbour`` (``make
 eco1-fault-reroute``) routes one net beside the change again in the same way, ``_118542_`` on the base and
 ``_126677_`` on the derivative, and the frozen check must fail on it.
 

@@ -59,8 +59,13 @@ signoff-12 (signoff-12.rst)         4321c00    sign-off     +39.4       0       
 signoff-13 (signoff-12.rst)         4321c00    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
 release-5 (release-1.2.1.rst)       c786b90    sign-off     +39.4       0          +11.0      n/a      0     n/a         n/a
 release-6 (release-1.2.1.rst)       c786b90    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
-eco1-route-13 (eco1.rst)            931d872    metal change @@B_SETUP@@ n/a        @@B_HOLD@@ n/a      0     as route-13 137,800
-eco1-seg16-10 (eco1.rst)            931d872    metal change @@D_SETUP@@ n/a        @@D_HOLD@@ n/a      0     as seg16-10 170,216
+eco1-route-13 (eco1.rst)            931d872    metal change +39.4       n/a        +10.4      n/a      0     as route-13 137,800
+eco1-seg16-10 (eco1.rst)            dd12b21    metal change +37.6       n/a        +12.8      n/a      0     as seg16-10 170,216
+signoff-14 (signoff-14.rst)         6cf5773    sign-off     +39.4       0          +10.4      n/a      0     n/a         n/a
+signoff-15 (signoff-14.rst)         8c73878    sign-off     slew fail   n/a        n/a        n/a      n/a   n/a         n/a
+signoff-16 (signoff-14.rst)         dd12b21    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
+release-7 (release-1.3.rst)         4af3f90    sign-off     @@R7S@@ 0          @@R7H@@ n/a      0     n/a         n/a
+release-8 (release-1.3.rst)         4af3f90    sign-off     @@R8S@@ 0          @@R8H@@ n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
@@ -97,5 +102,5 @@ release runs of the sign-off command on commit c786b90, base and derivative, bot
 Release 1.3's layouts are eco1-route-13 and eco1-seg16-10, the change eco1 made on the final databases of route-13
 and seg16-10 in metal alone, with the changed nets routed alone (eco1.rst). The change adds, removes and moves no cell,
 so their area and instances are the release layouts'. The flow does not time a change again, so their setup and hold
-are those of their sign-off runs, @@B_RUN@@ and @@D_RUN@@, at SS and FF, and DRC counts the violations of the route of
+are those of their sign-off runs, signoff-14 and signoff-16, at SS and FF, and DRC counts the violations of the route of
 the changed nets.

@@ -138,3 +138,48 @@ base's 782 windows and about 77 of the derivative's 900 are missed by all eleven
 by the deck. signoff-12 and signoff-13 drew seed 1 on the GDS files of commit 4321c00, which were not compared byte
 for byte with these, and counted the same stock markers (165,217 and 199,116). Ten further base draws on that GDS
 (seeds 2 to 11) also passed, but their reports were lost with the machine that ran them, so they are not counted here.
+
+Release 1.3
+-----------
+
+The changed GDS of each level (eco1-route-13 and eco1-seg16-10, runs/eco1.rst) got further draws, ``make -o final
+drc-draws`` with the change's configuration, each seed in a folder of its own, two or three side by side beside the
+sign-off runs. The base's changed GDS has SHA-256 dd69087f... in the folder of the draws, and 5f775b24... with its
+dates masked, the same masked hash as the GDS of signoff-14 and release-7. The derivative's draws ran on the GDS of
+commit dd12b21's patch, 79c7d5fd... raw and 48de2a60... with its dates masked, the same masked hash as the GDS of
+signoff-16 and release-8. Two draws on the derivative's first patch, which signoff-15 failed, were removed. A base draw checks 157 of 782 windows and a derivative draw 180 of 900, the windows of the same seeds on release
+1.2.1's GDS.
+
+Base, eco1-route-13:
+
+====== ============================== ============== ============================================= =======
+Seed   Run                            Verdict        Markers not judged (rules that stock blocks   Seconds
+                                                     break too)
+====== ============================== ============== ============================================= =======
+1      @@R7_DRC@@
+2      own folder                     PASS, 0        164,206 in 13 rules                           1986
+3      own folder                     PASS, 0        163,264 in 12 rules                           1974
+4      own folder                     PASS, 0        167,695 in 12 rules                           1903
+5      own folder                     PASS, 0        168,327 in 13 rules                           1909
+6      own folder                     PASS, 0        162,519 in 13 rules                           1929
+7      own folder                     PASS, 0        159,993 in 12 rules                           1613
+8      own folder                     PASS, 0        168,645 in 13 rules                           2029
+====== ============================== ============== ============================================= =======
+
+Derivative, eco1-seg16-10:
+
+====== ============================== ============== ============================================= =======
+Seed   Run                            Verdict        Markers not judged (rules that stock blocks   Seconds
+                                                     break too)
+====== ============================== ============== ============================================= =======
+1      @@R8_DRC@@
+2      own folder                     PASS, 0        199,695 in 13 rules                           2281
+3      own folder                     PASS, 0        200,511 in 13 rules                           2296
+4      own folder                     PASS, 0        193,853 in 12 rules                           2266
+====== ============================== ============== ============================================= =======
+
+Seeds 9 to 11 of the base and 5 to 11 of the derivative were not drawn on the changed GDS before release: the sign-off
+and release runs took the machine's memory, and a release run that ran beside three draws and CI was stopped by the
+kernel for lack of memory and ran again. Every draw that ran found no judged marker. The change moves the wires of 22
+and 23 nets within the ring's logic, and the windows that hold those nets are not known, since the report names no
+window, so the draws that ran are not taken to cover them. This stays open.
