@@ -1,5 +1,5 @@
 Corrective layouts: route-12, route-13, seg16-9 and seg16-10
-==========================================================
+============================================================
 
 Release 1.2.1 lays out both levels again with the spare islands' production masters, swapped in place on the routed
 layout by the spare swap stage, with 30 M5 strap sets a pair period on both levels and the derivative's M9 mesh on the
