@@ -156,7 +156,7 @@ Base, eco1-route-13:
 Seed   Run                            Verdict        Markers not judged (rules that stock blocks   Seconds
                                                      break too)
 ====== ============================== ============== ============================================= =======
-1      @@R7_DRC@@
+1      release-7                      PASS, 0        165,228 in 13 rules                           3052
 2      own folder                     PASS, 0        164,206 in 13 rules                           1986
 3      own folder                     PASS, 0        163,264 in 12 rules                           1974
 4      own folder                     PASS, 0        167,695 in 12 rules                           1903
@@ -172,7 +172,7 @@ Derivative, eco1-seg16-10:
 Seed   Run                            Verdict        Markers not judged (rules that stock blocks   Seconds
                                                      break too)
 ====== ============================== ============== ============================================= =======
-1      @@R8_DRC@@
+1      release-8                      PASS, 0        199,147 in 13 rules                           2644
 2      own folder                     PASS, 0        199,695 in 13 rules                           2281
 3      own folder                     PASS, 0        200,511 in 13 rules                           2296
 4      own folder                     PASS, 0        193,853 in 12 rules                           2266
