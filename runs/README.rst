@@ -64,8 +64,8 @@ eco1-seg16-10 (eco1.rst)            dd12b21    metal change +37.6       n/a     
 signoff-14 (signoff-14.rst)         6cf5773    sign-off     +39.4       0          +10.4      n/a      0     n/a         n/a
 signoff-15 (signoff-14.rst)         8c73878    sign-off     slew miss   n/a        n/a        n/a      n/a   n/a         n/a
 signoff-16 (signoff-14.rst)         dd12b21    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
-release-7 (release-1.3.rst)         4af3f90    sign-off     +39.4     0          +10.4    n/a      0     n/a         n/a
-release-8 (release-1.3.rst)         4af3f90    sign-off     +37.6     0          +12.8    n/a      0     n/a         n/a
+release-7 (release-1.3.rst)         4af3f90    sign-off     +39.4       0          +10.4      n/a      0     n/a         n/a
+release-8 (release-1.3.rst)         4af3f90    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
