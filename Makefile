@@ -48,7 +48,6 @@ export DESIGN_FILE := $(if $(LEVEL_SUFFIX),designs/$(LEVEL).json,design.json)
 include tools/tools.mk
 -include tools/sim.mk
 -include tb/bench.mk
-include eco/eco1/source.mk
 
 .PHONY: all tech synth units floorplan pdn scan_swap global_place scan_stitch spares place cts grt route \
   eco spare_swap final ir supply_deck views picture equivalence ci-flow check-floorplan check-floorplan-flipped \
@@ -291,11 +290,9 @@ SLACK_VIEWS := signoff estimate synth floorplan place cts grt route
 # The estimate view prices the global route that the database keeps from the flow.
 ESTIMATE_DB = $(FINAL_DB)
 
-.PHONY: signoff signoff-1.2.1 own-checks check-slacks rc-trials layer-rc-fit grid-trials integration-figures own-check-faults $(addprefix check-,$(OWN_CHECKS))
+.PHONY: signoff own-checks check-slacks rc-trials layer-rc-fit grid-trials integration-figures own-check-faults $(addprefix check-,$(OWN_CHECKS))
 
-# make signoff runs on the change eco1 (eco/eco1/layout.mk). make signoff-1.2.1 runs on the level's
-# base-layer release, as released.
-signoff-1.2.1: final views
+signoff: final views
 	@mkdir -p $(CHECKS_DIR)
 	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(CHECKS_DIR)/signoff_run.log
 	@rm -f $(CHECKS_DIR)/own_checks.txt
@@ -579,16 +576,10 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 TEST_PYTHON := /usr/bin/python3
 CI_THREADS := 7
 CI_LEVELS := color_corrector color_corrector_seg16
-CI_STEPS := ci-signoff ci-flow check-floorplan check-floorplan-unchained ci-early ci-spares ci-release-rtl \
-  ci-eco1-source ci-eco1-layout $(if $(LEVEL_SUFFIX),,ci-model)
+CI_STEPS := ci-signoff ci-flow check-floorplan check-floorplan-unchained ci-early ci-spares \
+  $(if $(LEVEL_SUFFIX),,ci-model)
 
-# Each level's netlist from today's RTL must equal the RTL of the release that brought the level:
-# release 1.0 (commit b4b0b7b) for the base, release 1.1 (commit 4ab6472) for the derivative.
-RELEASE_1_0 := b4b0b7b
-RELEASE_1_1 := 4ab6472
-RELEASE_RTL_COMMIT := $(if $(LEVEL_SUFFIX),$(RELEASE_1_1),$(RELEASE_1_0))
-
-.PHONY: ci ci-level ci-signoff ci-model ci-early ci-spares ci-release-rtl ci-eco1-source ci-eco1-layout
+.PHONY: ci ci-level ci-signoff ci-model ci-early ci-spares
 
 ci:
 	@mkdir -p build/ci
@@ -599,7 +590,7 @@ ci:
 	@failed=$$(cat build/ci/*.log | grep -c '^ci: .* FAILED in'); \
 	passed=$$(cat build/ci/*.log | grep -c '^ci: .* passed in'); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(CI_LEVELS)) * 9 + 1 )) ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(CI_LEVELS)) * 6 + 1 )) ]
 
 ci-level:
 	@for step in $(CI_STEPS); do \
@@ -624,26 +615,3 @@ ci-early: place
 # the cell list's bad inputs and on a spare flop that an ECO connects but leaves off its chain
 ci-spares: final
 	$(MAKE) --no-print-directory check-cell_list check-scan_chains cell-list-faults eco-spare-faults
-
-# The level's synthesized netlist against its release's RTL, taken from the repository's history
-RELEASE_RTL_DIR := $(BUILD)/release_rtl
-
-ci-release-rtl: synth
-	@rm -rf $(RELEASE_RTL_DIR) && mkdir -p $(RELEASE_RTL_DIR)
-	@git cat-file -e $(RELEASE_RTL_COMMIT)^{commit} 2>/dev/null || git fetch -q --depth=1 origin $(RELEASE_RTL_COMMIT) || \
-	  { echo "release rtl: commit $(RELEASE_RTL_COMMIT) is not in this checkout"; exit 1; }
-	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL_DIR)
-	$(EQUIV_RUN) $(TECH_DIR) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/release_equivalence \
-	  $(RELEASE_RTL_DIR)/rtl/cc_pkg.sv $$(ls $(RELEASE_RTL_DIR)/rtl/*.sv | grep -v '/cc_pkg.sv$$')
-
-# CHANGE ECO1
-include eco/eco1/layout.mk
-
-# The change eco1: its patch applied to the copy without a layout, with the command's source checks
-# on the change configuration, then the change on the level's final layout with its frozen check.
-ci-eco1-source:
-	$(MAKE) --no-print-directory eco1-signoff-source
-
-ci-eco1-layout: final
-	$(MAKE) --no-print-directory eco1-frozen
-

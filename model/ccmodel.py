@@ -42,7 +42,7 @@ BANK_WORDS = 256
 # color_corrector has 8 segments a curve and color_corrector_seg16 has 16. The package's default gives the count
 # unless CC_SEGMENTS is set in the environment or set_segments() picks the other level.
 ID_VARIANTS = {8: 0x00, 16: 0x10}
-ID_REVISION = 0x01
+ID_REVISION = 0x02
 
 
 def id_value(segments):
@@ -243,12 +243,17 @@ class Registers:
         return self.segment_of(addr) is not None
 
     # RING ACCESS
-    def write(self, addr, value):
-        """Write one ring payload word. Returns the status mask bits it causes (address fault or 0)."""
+    def write(self, addr, value, frozen=False):
+        """Write one ring payload word, with frozen set while a commit or the defaults are pending. Returns the
+        status mask bits it causes (address fault, write refused or 0)."""
         value &= 0xFFFF_FFFF
         if not self.writable(addr):
             self.raw[ADDR_ERRORS] |= 1 << ERROR_BITS.index('bad_address')
             return STATUS_ADDRESS_FAULT
+        # ERRORS holds no shadow value, so its clear is taken while the shadow registers are frozen.
+        if frozen and addr != ADDR_ERRORS:
+            self.raw[ADDR_ERRORS] |= 1 << ERROR_BITS.index('write_refused')
+            return STATUS_WRITE_REFUSED
         located = self.segment_of(addr)
         if located is not None:
             curve_index, segment, field = located

@@ -296,11 +296,7 @@ class Case:
         frozen = self.pending or self.defaults_pending
         if op == cc.OP_REG_WRITE:
             for k, word in enumerate(payload):
-                if frozen and self.shadow.writable((addr + k) & 0xFFFF):
-                    status |= cc.STATUS_WRITE_REFUSED
-                    self.error('write_refused')
-                else:
-                    status |= self.shadow.write((addr + k) & 0xFFFF, word)
+                status |= self.shadow.write((addr + k) & 0xFFFF, word, frozen=bool(frozen))
         elif op == cc.OP_REG_READ:
             for k in range(len(payload)):
                 self.shadow.status = self.status()
@@ -683,6 +679,7 @@ def run_commits(case):
     streaming = case.v_mark()
     case.r_wait(streaming)
     case.write(cc.ADDR_GAIN, [3000, 6000, 4096])
+    case.write(cc.segment_address(0, 0), [0x1_0000, 100, 200, 300])
     case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
     case.write(cc.ADDR_LIFT, [1, 2, 3])
     case.write(0x000F, [1, 2])
@@ -692,6 +689,24 @@ def run_commits(case):
     case.r_packet(cc.OP_LATTICE_READ, cc.lattice_address(1, 2))
     case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
     case.read(cc.ADDR_STATUS, masks=[COMMIT_PENDING | CORE_READY | DEFAULTS_PENDING])
+
+    # ERRORS takes a clear meanwhile, also at the head of a packet that goes on to CONTROL and NORM_BLACK, whose
+    # words are refused. Of the writable addresses, NORM_BLACK[2], MATRIX[2] and SEG_SLOPE of curve 0, segment 0 each
+    # differ from ERRORS in one address bit, and are refused too.
+    case.read(cc.ADDR_ERRORS)
+    spanning = [ERROR['lattice_refused'] | ERROR['write_refused']] + [case.rng.getrandbits(32) for _ in range(32)]
+    spanning[cc.ADDR_CONTROL - cc.ADDR_ERRORS] = 0x00
+    spanning[cc.ADDR_NORM_BLACK - cc.ADDR_ERRORS:] = [0x0ABC, 0x0BCD, 0x0CDE]
+    case.write(cc.ADDR_ERRORS, spanning)
+    case.read(cc.ADDR_ERRORS)
+    case.read(cc.ADDR_CONTROL)
+    case.read(cc.ADDR_NORM_BLACK, 3)
+    case.write(cc.ADDR_MATRIX, [-1000, 2000, -3000])
+    case.write(cc.segment_address(0, 0, 2), 0x7777)
+    case.read(cc.ADDR_MATRIX, 3)
+    case.read(cc.segment_address(0, 0), 4)
+    case.write(cc.ADDR_ERRORS, ERROR['bad_address'] | ERROR['commit_refused'])
+    case.read(cc.ADDR_ERRORS)
     refusals_sent = case.r_mark()
     case.v_frame(case.random_pixels(2 * 256), 64)
     case.v_wait(refusals_sent)
@@ -771,20 +786,27 @@ def run_commits(case):
     case.v_idle(12)
     case.v_frame(case.random_pixels(64), 32)
 
-    # Ring reset after the start of frame has begun loading: the commit completes
+    # Ring reset after the start of frame has begun loading: the commit completes. The start of frame is taken about
+    # 20 ns after the status word and the ring reset is asserted at about the same time, so the beat has begun
+    # loading well before the reset's cancel reaches the core. The reset lasts two cycles, so that the defaults are
+    # still pending for six words after it.
     case.write_fields(lift_gain_fields((2500, 4096, 6000), (-100, 0, 100), control))
     case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
     armed = case.r_mark()
     case.v_wait(armed)
-    case.v_idle(COMMIT_LEAD)
+    case.v_delay(19000)
     case.load()
-    loading = case.v_frame(case.random_pixels(128), 32, mark_at=3)
-    case.r_wait(loading)
+    case.v_frame(case.random_pixels(128), 32)
+    case.r_idle(1)
     case.ring_reset()
-    case.r_idle(4)
+    case.r_idle(2)
     case.ring_release()
     case.r_idle(2)
-    case.write(cc.ADDR_LIFT, [5, 5, 5])
+
+    # Meanwhile ERRORS takes the clear of the address fault that the write to STATUS sets just before, and LIFT is
+    # refused in the last of those words
+    case.write(cc.ADDR_STATUS, [0, ERROR['bad_address']])
+    case.write(cc.ADDR_LIFT, [5])
     case.wait_commit_done()
     case.read(cc.ADDR_ERRORS)
     case.read(cc.ADDR_GAIN, 3)

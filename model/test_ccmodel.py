@@ -28,7 +28,7 @@ def sync_clamp(code):
     return min(max(code, 16), 4079)
 
 
-ID_BY_SEGMENTS = {8: 0x4343_0001, 16: 0x4343_1001}
+ID_BY_SEGMENTS = {8: 0x4343_0002, 16: 0x4343_1002}
 
 
 @pytest.fixture
@@ -56,8 +56,16 @@ def test_sizes_follow_package():
 
 def test_segments_from_package_or_environment():
     environment = {key: value for key, value in os.environ.items() if key != 'CC_SEGMENTS'}
-    assert model_segments(environment) == ['8', '0x43430001']
-    assert model_segments(dict(environment, CC_SEGMENTS='16')) == ['16', '0x43431001']
+    assert model_segments(environment) == ['8', '0x43430002']
+    assert model_segments(dict(environment, CC_SEGMENTS='16')) == ['16', '0x43431002']
+
+
+def test_id_follows_package():
+    text = (Path(cc.__file__).resolve().parent.parent / 'rtl' / 'cc_pkg.sv').read_text()
+    match = re.search(r"ID_VALUE = \(SEGMENTS == 16\) \? 32'h([0-9A-Fa-f_]+) : 32'h([0-9A-Fa-f_]+);", text)
+    assert match
+    assert int(match.group(1).replace('_', ''), 16) == cc.id_value(16)
+    assert int(match.group(2).replace('_', ''), 16) == cc.id_value(8)
 
 
 def test_levels_only():
@@ -76,7 +84,7 @@ def test_id_and_config_per_level(segments):
 
 
 def test_set_segments(seg16):
-    assert cc.SEGMENTS == 16 and cc.ID_VALUE == 0x4343_1001
+    assert cc.SEGMENTS == 16 and cc.ID_VALUE == 0x4343_1002
     regs = cc.Registers()
     assert regs.read(cc.ADDR_CONFIG) == 16 | 39 << 8
     assert len(regs.tables[0]) == 16
@@ -146,6 +154,57 @@ def test_address_faults_and_read_only():
     assert regs.write(cc.segment_address(0, cc.SEGMENTS), 0) == cc.STATUS_ADDRESS_FAULT
     assert regs.write(cc.segment_address(6, 0), 0) == cc.STATUS_ADDRESS_FAULT
     assert regs.write(cc.segment_address(0, 0, 3), 0) == 0
+
+
+# FROZEN SHADOW REGISTERS
+def flagged(*names):
+    regs = cc.Registers()
+    for name in names:
+        regs.raw[cc.ADDR_ERRORS] |= 1 << cc.ERROR_BITS.index(name)
+    return regs
+
+
+def test_errors_clear_taken_while_frozen():
+    regs = flagged('lattice_refused', 'commit_aborted', 'commit_refused')
+    mask = 1 << cc.ERROR_BITS.index('lattice_refused') | 1 << cc.ERROR_BITS.index('commit_refused')
+    assert regs.write(cc.ADDR_ERRORS, mask | 0xFFFF_FF80, frozen=True) == 0
+    assert regs.read(cc.ADDR_ERRORS) == 1 << cc.ERROR_BITS.index('commit_aborted')
+    assert not regs.error('write_refused')
+
+
+def test_errors_clear_of_write_refused_while_frozen():
+    regs = flagged('write_refused', 'bad_packet')
+    assert regs.write(cc.ADDR_ERRORS, 1 << cc.ERROR_BITS.index('write_refused'), frozen=True) == 0
+    assert regs.read(cc.ADDR_ERRORS) == 1 << cc.ERROR_BITS.index('bad_packet')
+
+
+@pytest.mark.parametrize('name', ['CONTROL', 'NORM_BLACK', 'NORM_GAIN', 'LIFT', 'GAIN', 'MATRIX', 'LUMA_LO',
+                                  'WINDOW_ENABLE', 'SEC_LIFT', 'SEC_GAIN', 'CLIP_LO', 'CLIP_HI'])
+def test_shadow_write_refused_while_frozen(name):
+    regs = cc.Registers()
+    base, count = cc.FIELD_BY_NAME[name][:2]
+    before = regs.read(base + count - 1)
+    assert regs.write(base + count - 1, before ^ 0x5, frozen=True) == cc.STATUS_WRITE_REFUSED
+    assert regs.read(base + count - 1) == before
+    assert regs.error('write_refused')
+    assert regs.write(base + count - 1, before ^ 0x5) == 0
+    assert regs.read(base + count - 1) != before
+
+
+def test_segment_write_refused_while_frozen():
+    regs = cc.Registers()
+    addr = cc.segment_address(4, cc.SEGMENTS - 1, 2)
+    assert regs.write(addr, 77, frozen=True) == cc.STATUS_WRITE_REFUSED
+    assert regs.read(addr) is None
+    assert regs.error('write_refused')
+
+
+def test_read_only_and_missing_while_frozen():
+    regs = cc.Registers()
+    for addr in (cc.ADDR_ID, cc.ADDR_STATUS, cc.ADDR_CONFIG, cc.ADDR_LATTICE_READ_DATA, 0x0004,
+                 cc.segment_address(0, cc.SEGMENTS)):
+        assert regs.write(addr, 0, frozen=True) == cc.STATUS_ADDRESS_FAULT
+    assert regs.read(cc.ADDR_ERRORS) == 1 << cc.ERROR_BITS.index('bad_address')
 
 
 def test_segment_addresses_per_level():

@@ -101,11 +101,15 @@ module ring_node
   assign write_word = payload & ~packet_fault & (op == OP_REG_WRITE);
   assign read_word = payload & ~packet_fault & (op == OP_REG_READ);
   assign word_address_fault = (write_word & ~reg_writable) | (read_word & ~reg_exists);
-  assign word_write_refused = write_word & reg_writable & shadow_frozen;
+  // ERRORS holds no shadow value, so its clear is taken while the shadow registers are frozen.
+  logic write_frozen;
+
+  assign write_frozen = shadow_frozen & (address != ADDR_ERRORS);
+  assign word_write_refused = write_word & reg_writable & write_frozen;
 
   assign reg_address = address;
   assign reg_wdata = in_data;
-  assign reg_write = write_word & reg_writable & ~shadow_frozen;
+  assign reg_write = write_word & reg_writable & ~write_frozen;
 
   assign lattice_payload = payload & ~packet_fault & (op == OP_LATTICE_WRITE);
   assign lattice_index = count[1:0];
