@@ -224,8 +224,8 @@ The shadow registers are double buffered. A commit copies all of them, the segme
 registers. A commit at frame loads when the next start-of-frame beat passes through the pipeline: every parameter loads at
 the pipeline stage that uses it as that beat reaches the stage. Every beat of that frame and of later frames is therefore
 processed entirely with the new values, and every earlier beat entirely with the old ones, even when frames follow with no
-idle cycle. A commit at once loads every stage in one ``clk`` cycle; beats inside the pipeline at that moment may be
-processed with a mix of old and new values.
+idle cycle. A commit at once loads every stage in one ``clk`` cycle, the fourth or fifth after the ``ring_clk`` edge
+that took its status word. Beats inside the pipeline at that moment may be processed with a mix of old and new values.
 
 A commit is acted on when its status word passes. From then until its handshake returns to idle, STATUS.commit_pending is
 set and the shadow registers are frozen: writes to them, CONTROL included, are refused, answered with "write
@@ -243,7 +243,8 @@ at frame or at once         idle, core ready, no lattice    accepted
 at once                     at-frame commit pending         accepted: if the start-of-frame beat has not yet begun
                                                             loading, every stage loads at once; if it has, the
                                                             commit completes at frame
-at once                     at-once commit pending          accepted, no further effect
+at once                     at-once commit pending          accepted; no further effect unless a core reset aborts
+                                                            the pending commit (see "Resets")
 at frame                    commit pending                  refused
 at frame or at once         core in reset (core_ready 0),   refused
                             lattice access in flight, or
@@ -251,9 +252,9 @@ at frame or at once         core in reset (core_ready 0),   refused
 =========================== =============================== ==========================================================
 
 A start-of-frame beat taken in the same cycle in which a promotion reaches the core has begun loading, so that commit
-completes at frame. A refused commit is answered with "refused" and sets ERRORS.commit_refused. An at-once commit therefore always completes,
-and a commit at frame completes at the next start of frame, or at once when an at-once commit follows it, so control never
-hangs while video is stopped.
+completes at frame. A refused commit is answered with "refused" and sets ERRORS.commit_refused. An accepted at-once
+commit therefore completes unless a core reset cuts it, and a commit at frame completes at the next start of frame, or
+at once when an at-once commit follows it, so control never hangs while video is stopped.
 
 Lattice access
 --------------
@@ -285,9 +286,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and synchronized into its own domain by two flip-flops. The logic uses the
-synchronized reset. Let E0 be the first rising edge of the domain's clock at which the reset input is high again: the
-domain leaves reset at edge E0 + 2, so the first beat (or ring word) taken is the one presented at E0 + 2. Beats and ring
-words presented while the domain is in reset, including at E0 and E0 + 1, are dropped.
+synchronized reset. Let A0 be the first rising edge at which the reset input is low: the domain is in reset from edge
+A0 + 2, so beats and ring words presented at A0 and A0 + 1 are still taken. Let E0 be the first rising edge of the
+domain's clock at which the reset input is high again: the domain leaves reset at edge E0 + 2, so the first beat (or
+ring word) taken is the one presented at E0 + 2. Beats and ring words presented while the domain is in reset, including
+at E0 and E0 + 1, are dropped.
 
 Core reset alone (``rst_n``):
 
@@ -297,10 +300,11 @@ Core reset alone (``rst_n``):
   register map); the active segment tables keep their contents, unused while their units are bypassed;
 - STATUS.core_ready reads 0, and the ring refuses commits and lattice accesses until it reads 1 again;
 - a commit pending at the core reset ends without loading once the core is out of reset: commit_aborted is set and
-  commit_pending clears. An at-once commit that was accepted onto a pending commit at frame is not lost with it: when
-  the aborted handshake has returned, the ring requests it again and every stage loads at once. commit_pending stays
-  set, and the shadow registers frozen, until that second handshake has returned;
-- a lattice access in flight completes after the reset as dropped (lattice_dropped set);
+  commit_pending clears. An at-once commit that was accepted onto a pending commit is not lost with it: when the
+  aborted handshake has returned, the ring requests it again and every stage loads at once. commit_pending stays set,
+  and the shadow registers frozen, until that second handshake has returned;
+- a lattice access in flight completes after the reset as dropped (lattice_dropped set); a write so dropped may still
+  have reached the lattice;
 - the lattice contents are kept.
 
 Ring reset alone (``ring_rst_n``):
@@ -311,9 +315,9 @@ Ring reset alone (``ring_rst_n``):
 - with no commit pending, every shadow register with a reset value takes it at once;
 - with a commit pending, the request stays up and is cancelled: a commit at frame whose start-of-frame beat has not begun
   loading ends without loading (commit_aborted is set), and one that has begun completes. Meanwhile STATUS.defaults_pending
-  is set and the shadow registers keep their values, so the core never loads a mixture. When the handshake has returned to
-  idle, the shadow registers take their defaults and defaults_pending clears. Until then the shadow registers are
-  frozen, so writes to them and commits are refused, while a write to ERRORS is taken;
+  is set and the shadow registers keep their values, so the core never loads a mixture. One ``ring_clk`` cycle after
+  commit_pending clears, the shadow registers take their defaults and defaults_pending clears. Until then the shadow
+  registers are frozen, so writes to them and commits are refused, while a write to ERRORS is taken;
 - a lattice access in flight completes; the data of a read is discarded.
 
 A ring reset cancels only a commit at frame. An at-once commit, and a commit at frame whose promotion reached the core
@@ -322,8 +326,8 @@ was returned, although the active registers go back to their reset values.
 
 Both resets together (and power-up):
 
-- while both domains are in reset, each handshake returns to idle without loading or performing anything, and the shadow
-  registers then take their defaults;
+- while both domains are in reset, each handshake returns to idle without loading, performing anything or setting a
+  flag, and the shadow registers then take their defaults;
 - at power-up both resets must be asserted together for at least 8 ``ring_clk`` cycles, so that the handshakes start idle;
 - each reset must stay asserted for at least two cycles of its own domain's clock, because it is sampled by that clock.
 
