@@ -446,8 +446,8 @@ bt1886 gamma     8        121.65    1        30.41       103.67              yes
 bt1886 gamma     16       39.24     6        9.81        27.92               yes
 ====== ========= ======== ========= ======== =========== =================== =========
 
-At 16 segments the worst gamma error falls to about a third: 50, 16 and 10 codes for PQ, HLG and BT.1886 against 150,
-45 and 30 at 8. As at 8 segments, the worst gamma errors lie near black, at inputs below 100.
+At 16 segments the worst gamma error of each curve falls to about a third of its value at 8. As at 8 segments, the
+worst gamma errors lie near black, at inputs below 100.
 
 Revisions
 ---------

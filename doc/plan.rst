@@ -182,8 +182,9 @@ Curve accuracy
 
 ``SEGMENTS`` is 8, the smallest count that the specification accepts, because the instance count at the first synthesis
 was far above the planned 50,000 at any count (see Size). The reference model fits each curve and reports its worst error
-against the exact curve over inputs 0 to 16384 (``python3 model/curve_report.py``). At 8 segments the fitted curves meet
-these bounds, in LSB of the 16-bit pixel value for the linearizer and in 12-bit output codes for gamma:
+against the exact curve over inputs 0 to 16384 (``python3 model/curve_report.py``), whose figures at 8 and 16 segments
+are in doc/interface.rst, section Curve accuracy. The fitted curves stay within these bounds, in LSB of the 16-bit pixel
+value for the linearizer at 8 segments and in 12-bit output codes for gamma:
 
 ======= ================ ============= ================ ================
 Curve   Linearizer (LSB) Gamma (codes) Gamma, 16 seg.   Gamma, 32 seg.
@@ -194,8 +195,9 @@ BT.1886 1.7              30.5          9.9              3.4
 ======= ================ ============= ================ ================
 
 Every fitted curve is monotonic over the whole signed input range. The gamma direction is poor near black, where the
-curve is steepest and the segment's slope field cannot follow it: the worst errors lie at inputs below 120. Above 1024 the worst gamma error is 80 codes for PQ, 38 for HLG and 26 for BT.1886 at 8 segments. A wider
-slope field or a per-segment scale would cut this without more segments, and is listed as open in the README.
+curve is steepest and the segment's slope field cannot follow it: the worst errors lie at inputs below 120. Above 1024
+the worst gamma error at 8 segments is at most 81 codes for PQ, 39 for HLG and 26 for BT.1886. A wider slope field or a
+per-segment scale would cut this without more segments, and is listed as open in the README.
 
 Parameter commit
 ----------------
