@@ -298,24 +298,24 @@ Timing budget
 At SS a cycle of 941 ps loses 30 ps to setup uncertainty, about 84 ps to the scan flip-flop's clock-to-output, about 28 ps
 to its setup, and about 70 ps to clock skew and 5% OCV, which leaves about 730 ps of logic. Stages are planned at 700 ps,
 and multipliers wider than about 9 x 9 are split over two stages. LVT is the base flavor, SLVT is allowed on up to 28% of
-the instances, and RVT serves hold buffers. The macro's read data arrives 218 ps after its clock (typical view, derated
-10%), so the stage after the macro holds only the three-way node select and the read register.
+the instances, and hold buffers are LVT or SLVT BUF cells. The macro's read data arrives 218 ps after its clock (typical
+view, derated 10%), so the stage after the macro holds only the three-way node select and the read register.
 
 Wire estimates and stage margins
 --------------------------------
 
 Each stage of the flow repairs timing on its own view of the wires:
 
-============ =================================================== ==============
+============ =================================================== =========================
 Stage        Wires                                               Setup margin
-============ =================================================== ==============
-synthesis    none (the timing view of the flow)                  170 ps
-floorplan    none                                                170 ps
+============ =================================================== =========================
+synthesis    none (the timing view of the flow)                  225 ps, derivative 170 ps
+floorplan    none                                                225 ps, derivative 170 ps
 placement    placement estimate, the mean of M2 to M6 per um     100 ps
 clock tree   placement estimate                                  85 ps
 global route global-route estimate, each net's own layers        15 ps
 route, ECO   OpenRCX extraction with the kit's rules             10 ps
-============ =================================================== ==============
+============ =================================================== =========================
 
 Both estimates price wire by the layer RC of the technology setup (tech/README.rst). The resistance of each layer is
 the extraction rules' value, and the capacitance of M2 to M7 is fitted over every signal net of routed layouts of both

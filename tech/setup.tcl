@@ -93,8 +93,8 @@ foreach cell $all_cells {
 
 # Synthesis maps to LVT and SLVT only, leaves scan flops and clock gates to the layout and the RTL.
 set synth_dont_use [concat $weak $no_scan_twin $other_sequential {*_R SDF* ICG*}]
-# The layout keeps RVT for hold buffers, which later stages free with the hold list. The delay
-# cells are kept off slew and timing repair in the other flavours.
+# The layout takes no RVT cell and no delay cell, so hold repair inserts LVT and SLVT buffers. The
+# hold list is read only by the cell list check.
 set layout_dont_use [concat $weak $no_scan_twin $other_sequential {*_R HB*_L HB*_SL}]
 
 # WIRE RC
