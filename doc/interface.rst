@@ -5,7 +5,8 @@ The color corrector takes two R'G'B' pixels per ``clk`` cycle on a 72-bit stream
 stream exactly ``LATENCY`` = 39 cycles later. All control, the segment tables and the 3D lattice are written over a 32-bit
 register ring clocked by ``ring_clk``. This document gives everything that can be seen at the ports, fully enough to verify
 the block from it. The arithmetic of each unit is in the plan (doc/plan.rst, section "Arithmetic"). It describes
-revision 2 of the block (release 1.3), and section "Revisions" gives where revision 1 (releases 1.0 to 1.2.1) differs.
+revision 3 of the block (release 1.4), and section "Revisions" gives where revisions 1 and 2 (releases 1.0 to 1.3)
+differ.
 
 Ports
 -----
@@ -140,7 +141,7 @@ copies in the ``clk`` domain, loaded by a commit. ERRORS is a ring register of i
 ===================== ================= ====== ======== ===========================================================================
 Address               Name              Width  Reset    Description
 ===================== ================= ====== ======== ===========================================================================
-0x0000                ID                32     RO       0x4343_0002 (revision 2, see "Revisions")
+0x0000                ID                32     RO       0x4343_0003 (revision 3, see "Revisions")
 0x0001                STATUS            6      RO       status bits, below
 0x0002                ERRORS            7      0        sticky error flags, write 1 to clear
 0x0003                CONFIG            16     RO       [7:0] SEGMENTS, [15:8] LATENCY (39)
@@ -187,7 +188,7 @@ STATUS bits, each synchronized into ``ring_clk`` where it comes from the core:
 Bit Name               Meaning
 === ================== ======================================================================================
 0   commit_pending     a commit has been accepted and its handshake has not yet returned to idle
-1   core_ready         the core is out of reset
+1   core_ready         the core is out of reset and the ring has seen its last reset (see "Resets")
 2   lattice_enabled    the active lattice enable is set
 3   lattice_read_valid LATTICE_READ_DATA holds the result of the last lattice read
 4   lattice_busy       a lattice access has been started and its handshake has not yet returned to idle; a read's
@@ -195,9 +196,12 @@ Bit Name               Meaning
 5   defaults_pending   a ring reset landed during a commit; the shadow registers take their defaults when it ends
 === ================== ======================================================================================
 
-ERRORS bits, each set by the event and cleared by writing 1 or by a ring reset (an event in the same cycle as the clear or
-the reset wins). A commit that a ring reset cancels and that ends while the reset is still held sets commit_aborted in
-the first cycle after the reset:
+ERRORS bits, each set by the event and cleared by writing 1 (an event in the same cycle as the clear wins) and in every
+cycle of a ring reset, where the reset wins, so a flag raised while the ring is in reset (lattice_dropped among them) is
+lost. A commit that a ring reset cancels and that ends while the reset is still held sets commit_aborted in the first
+cycle after the reset, also when a core reset of at most 20 ns follows within the ring reset. A core reset of 60 ns or
+more within the ring reset clears that report, as a power-up does, because the two cannot be told apart; one in between
+may do either:
 
 === ====================== =================================================================================
 Bit Name                   Event
@@ -298,7 +302,10 @@ Core reset alone (``rst_n``):
   reset until beats taken after the reset have crossed the pipeline;
 - every active register returns to its reset value (every unit bypassed, lattice disabled, the default values of the
   register map); the active segment tables keep their contents, unused while their units are bypassed;
-- STATUS.core_ready reads 0, and the ring refuses commits and lattice accesses until it reads 1 again;
+- STATUS.core_ready falls within 3 ``ring_clk`` cycles of the reset's assertion and reads 1 again 5 to 12 ``ring_clk``
+  cycles after ``rst_n`` rises, and for at least 6 ``ring_clk`` cycles after any core reset, however short, because a
+  handshake with the ring holds it at 0 until the ring has seen it. The ring refuses commits and lattice accesses until
+  it reads 1 again;
 - a commit pending at the core reset ends without loading once the core is out of reset: commit_aborted is set and
   commit_pending clears. An at-once commit that was accepted onto a pending commit is not lost with it: when the
   aborted handshake has returned, the ring requests it again and every stage loads at once. commit_pending stays set,
@@ -327,7 +334,8 @@ was returned, although the active registers go back to their reset values.
 Both resets together (and power-up):
 
 - while both domains are in reset, each handshake returns to idle without loading, performing anything or setting a
-  flag, and the shadow registers then take their defaults;
+  flag, and the shadow registers then take their defaults. A commit that ended before both domains were in reset keeps
+  its flag, within the bounds given under "ERRORS";
 - at power-up both resets must be asserted together for at least 8 ``ring_clk`` cycles, so that the handshakes start idle;
 - each reset must stay asserted for at least two cycles of its own domain's clock, because it is sampled by that clock.
 
@@ -381,7 +389,7 @@ Level                       Segments ID           CONFIG
 =========================== ======== ============ ========
 
 ID holds 0x4343 in bits [31:16], the variant in [15:8] (0x00 for 8 segments, 0x10 for 16) and the revision in [7:0],
-2 in release 1.3 (see "Revisions"). CONFIG holds the segment count in [7:0] and LATENCY in [15:8].
+3 in release 1.4 (see "Revisions"). CONFIG holds the segment count in [7:0] and LATENCY in [15:8].
 
 Segment registers
 ~~~~~~~~~~~~~~~~~
@@ -452,17 +460,18 @@ worst gamma errors lie near black, at inputs below 100.
 Revisions
 ---------
 
-ID[7:0] gives the revision. Both levels share it, and nothing at the ports but ID and the rule for ERRORS below tells
-the two revisions apart.
+ID[7:0] gives the revision. Both levels share it, and nothing at the ports but ID, the rule for ERRORS and the reset
+edges below tells the revisions apart.
 
-======== ============ =========== ================= ===========================
-Revision Releases     ID, base    ID, derivative    A write to ERRORS while
+======== ============ =========== ================= =========================== ====================
+Revision Releases     ID, base    ID, derivative    A write to ERRORS while     Reset edges
                                                     the shadows are frozen
-======== ============ =========== ================= ===========================
-1        1.0 to 1.2.1 0x4343_0001 0x4343_1001 (from refused
+======== ============ =========== ================= =========================== ====================
+1        1.0 to 1.2.1 0x4343_0001 0x4343_1001 (from refused                     as listed below
                                   release 1.1)
-2        1.3          0x4343_0002 0x4343_1002       taken
-======== ============ =========== ================= ===========================
+2        1.3          0x4343_0002 0x4343_1002       taken                       as listed below
+3        1.4          0x4343_0003 0x4343_1003       taken                       as this document
+======== ============ =========== ================= =========================== ====================
 
 In revision 1 a write to ERRORS while the shadow registers are frozen is refused like a write to a shadow register:
 it clears no bit, the status word has "write refused" set, and ERRORS.write_refused is set. A write packet that
@@ -470,3 +479,14 @@ clears ERRORS during a commit or while the defaults are pending therefore leaves
 write_refused. Revision 2 takes that write, as "Register map" gives. Every other rule of this document holds for both
 revisions. Software that must run on both reads ID first and, on revision 1, clears ERRORS only while
 STATUS.commit_pending and STATUS.defaults_pending are both clear.
+
+Revisions 1 and 2 differ from revision 3 at the reset edges:
+
+- at the first edge in a core reset, ``vid_out_tdata`` takes the beat in the last pipeline stage, which never leaves
+  with ``vid_out_tvalid`` high;
+- a ring word presented at the first edge in a ring reset or at E0 + 1 still acts: a payload word can write a segment
+  table, and a header can set bad_packet, which a ring reset does not clear in the cycle that the event sets it;
+- a commit that a ring reset cancelled and that ended while the ring reset was held loses its commit_aborted to any core
+  reset that follows within the ring reset;
+- STATUS.core_ready reads 0 only as long as the synchronized core reset lasts, so a core reset shorter than a
+  ``ring_clk`` cycle can pass without a read or the ring's refusals seeing it.

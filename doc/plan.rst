@@ -33,6 +33,18 @@ control state is reset: valid bits, sidebands, the commit token, state machines,
 and handshake flags. Datapath registers and the segment tables have no reset. Every reset register is on an ungated clock,
 or its clock gate's enable includes the reset, so that a reset reaches it while its unit is idle.
 
+A register that keeps its value past a reset, or drives a port, must not act on a word or a strobe from before the edge
+at which its domain enters reset. Its load is therefore qualified by the synchronized reset: the ring node's word
+classes (so the register map, the segment tables, the lattice staging and the commit take no word at A0 + 2 or E0 + 1),
+the ERRORS flags, the output register, the table strobes, the lattice write and the loader's readback. Datapath
+registers inside the pipeline still load at that edge, because no valid bit marks their contents afterwards.
+
+The core's readiness crosses to the ring through a four-phase handshake (``ready_request`` and ``ready_acknowledge``
+in ``color_corrector``): a core reset raises the request, the ring acknowledges it once it has seen core_ready low,
+and core_ready rises only after the request and the acknowledge have both fallen. A core reset of two ``clk`` cycles
+therefore holds STATUS.core_ready at 0 for at least six ``ring_clk`` cycles. The ring judges "both domains in reset"
+from the synchronized core reset itself, so the commit handshake's reset handling keeps its timing.
+
 Pipeline
 --------
 

@@ -125,6 +125,6 @@ package cc_pkg;
   localparam logic [15:0] ADDR_CURVES = 16'h1000;        // + curve * 0x80 + segment * 4 + field
 
   // ID: [31:16] 0x4343, [15:8] the variant (0x00 at 8 segments, 0x10 at 16), [7:0] the revision
-  localparam logic [31:0] ID_VALUE = (SEGMENTS == 16) ? 32'h4343_1002 : 32'h4343_0002;
+  localparam logic [31:0] ID_VALUE = (SEGMENTS == 16) ? 32'h4343_1003 : 32'h4343_0003;
 
 endpackage

@@ -45,18 +45,44 @@ module color_corrector
   );
 
   // CORE STATUS INTO THE RING DOMAIN
+  // A core reset can be shorter than a ring_clk cycle. It raises a request that the ring acknowledges once it has
+  // seen core_ready low, and core_ready rises only when that four-phase handshake has completed, so that STATUS shows
+  // every core reset and the ring refuses commits and lattice accesses meanwhile.
   logic core_ready;
+  logic ready_request;
+  logic ready_acknowledge;          // ring_clk
+  logic ready_acknowledge_sync;
   logic lattice_enabled;
+  logic core_reset_sync;
   logic core_ready_sync;
+  logic ready_request_sync;
   logic lattice_enabled_sync;
 
-  assign core_ready = ~rst;
-
-  synchronizer #(.WIDTH(2)) u_status_sync (
-    .clk(ring_clk),
-    .async_in({core_ready, lattice_enabled}),
-    .sync_out({core_ready_sync, lattice_enabled_sync})
+  synchronizer #(.WIDTH(1)) u_ready_sync (
+    .clk(clk),
+    .async_in(ready_acknowledge),
+    .sync_out(ready_acknowledge_sync)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_request <= 1'b1;
+      core_ready <= 1'b0;
+    end else begin
+      ready_request <= ready_request & ~ready_acknowledge_sync;
+      core_ready <= ~ready_request & ~ready_acknowledge_sync;
+    end
+  end
+
+  synchronizer #(.WIDTH(4)) u_status_sync (
+    .clk(ring_clk),
+    .async_in({rst, core_ready, ready_request, lattice_enabled}),
+    .sync_out({core_reset_sync, core_ready_sync, ready_request_sync, lattice_enabled_sync})
+  );
+
+  always_ff @(posedge ring_clk) begin
+    ready_acknowledge <= ready_request_sync & (ready_acknowledge | ~core_ready_sync);
+  end
 
   // RING NODE
   logic        reg_write;
@@ -167,6 +193,7 @@ module color_corrector
     .ring_clk(ring_clk),
     .ring_rst(ring_rst),
     .core_ready(core_ready_sync),
+    .core_reset(core_reset_sync),
     .start(commit_start),
     .start_at_once(commit_at_once),
     .lattice_busy(lattice_busy),
@@ -226,6 +253,7 @@ module color_corrector
     .ring_rst(ring_rst),
     .scan_en(scan_en),
     .core_ready(core_ready_sync),
+    .core_reset(core_reset_sync),
     .lattice_enabled(lattice_enabled_sync),
     .commit_pending(commit_pending),
     .payload(lattice_payload),

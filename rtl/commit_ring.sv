@@ -2,7 +2,8 @@
 module commit_ring (
   input  logic ring_clk,
   input  logic ring_rst,
-  input  logic core_ready,          // synchronized
+  input  logic core_ready,          // synchronized, held low until the ring has seen each core reset
+  input  logic core_reset,          // synchronized
 
   // From the ring node
   input  logic start,
@@ -50,7 +51,7 @@ module commit_ring (
   logic   result_held;              // the core's result, kept from its acknowledge
   logic   retry;
 
-  // An at-once commit accepted onto a commit at frame that a core reset then aborts would be lost, so it is requested
+  // An at-once commit accepted onto a pending commit that a core reset then aborts would be lost, so it is requested
   // again as soon as the aborted handshake has returned. The commit stays pending, and the shadows frozen, meanwhile.
   assign retry = (state == RELEASE) & ~acknowledge_sync & once_accepted & result_held;
   assign handshake_idle = (state == IDLE) | ((state == RELEASE) & ~acknowledge_sync & ~retry);
@@ -68,19 +69,34 @@ module commit_ring (
   assign shadow_defaults = handshake_idle & (ring_rst | defaults_pending);
 
   // An abort that ends while the ring is still in reset is reported once the reset is over, because the reset clears
-  // ERRORS in every cycle that it lasts.
-  logic abort_now;
-  logic abort_report;
+  // ERRORS in every cycle that it lasts. The report outlasts a short core reset inside the ring reset. Both domains in
+  // reset for BOTH_RESET_CYCLES cycles clear it, as at power-up, where the flop starts at any value and no other state
+  // can tell a power-up from a long core reset.
+  localparam logic [2:0] BOTH_RESET_CYCLES = 3'd5;
+
+  logic       abort_now;
+  logic       abort_report;
+  logic       both_in_reset;
+  logic [2:0] both_reset_count;     // consecutive cycles with both domains in reset, saturating
+  logic       both_reset_long;
 
   assign abort_now = (state == REQUEST) & acknowledge_sync & result_aborted;
   assign aborted_event = (abort_now | abort_report) & ~ring_rst;
+  assign both_in_reset = ring_rst & core_reset;
+  assign both_reset_long = both_in_reset & (both_reset_count >= BOTH_RESET_CYCLES - 3'd1);
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst & ~core_ready) begin
+    if (~both_in_reset) begin
+      both_reset_count <= 3'd0;
+    end else if (~both_reset_long) begin
+      both_reset_count <= both_reset_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (~ring_rst | both_reset_long) begin
       abort_report <= 1'b0;
-    end else if (~ring_rst) begin
-      abort_report <= 1'b0;
-    end else if (abort_now) begin
+    end else if (abort_now & ~core_reset) begin
       abort_report <= 1'b1;
     end
   end
@@ -88,7 +104,7 @@ module commit_ring (
   // A ring reset leaves a request standing and cancels it, so the core never sees one vanish. Only while the core is in
   // reset too, which includes power-up, does the request drop at once, because no core logic is then watching it.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst & ~core_ready) begin
+    if (both_in_reset) begin
       state <= RELEASE;
       request <= 1'b0;
       request_at_once <= 1'b0;

@@ -16,13 +16,14 @@ module lattice_bank
 
   // MACRO
   // A scan shift loads arbitrary values into the enable registers, so the macro is held off
-  // (neither read nor written) while scan_en is high, and the lattice keeps its contents.
+  // (neither read nor written) while scan_en is high, and the lattice keeps its contents. A write
+  // that meets the first edge of a core reset is not made.
   logic [RAM_WORD_W-1:0] read_data;
   logic                  macro_enable;
   logic                  macro_write;
 
   assign macro_enable = chip_enable & ~scan_en;
-  assign macro_write = write_enable & ~scan_en;
+  assign macro_write = write_enable & ~scan_en & ~rst;
 
   fakeram_256x128 u_ram (
     .rd_out(read_data),

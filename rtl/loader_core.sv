@@ -54,7 +54,7 @@ module loader_core
 
   clock_gate u_readback_gate (
     .clk(clk),
-    .enable(|lat_rdata_load),
+    .enable(|lat_rdata_load & ~rst),
     .test_enable(scan_en),
     .gated_clk(readback_clk)
   );

@@ -5,7 +5,8 @@ module loader_ring
   input  logic                      ring_clk,
   input  logic                      ring_rst,
   input  logic                      scan_en,
-  input  logic                      core_ready,        // synchronized
+  input  logic                      core_ready,        // synchronized, held low until the ring has seen each core reset
+  input  logic                      core_reset,        // synchronized
   input  logic                      lattice_enabled,   // synchronized
   input  logic                      commit_pending,
 
@@ -108,7 +109,7 @@ module loader_ring
 
   // As in the commit handshake, a ring reset alone leaves the request to complete.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst & ~core_ready) begin
+    if (ring_rst & core_reset) begin
       state <= RELEASE;
       request <= 1'b0;
     end else if (accept) begin

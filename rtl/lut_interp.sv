@@ -116,7 +116,7 @@ module lut_interp
 
   clock_gate u_request_gate (
     .clk(clk),
-    .enable(lat_write | lat_read),
+    .enable((lat_write | lat_read) & ~rst),
     .test_enable(scan_en),
     .gated_clk(request_clk)
   );

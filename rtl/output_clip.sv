@@ -86,9 +86,11 @@ module output_clip
     .gated_clk(round_clk)
   );
 
+  // The output register holds the last beat through a reset, so it must not load at the edge that clears the valid
+  // stages.
   clock_gate u_out_gate (
     .clk(clk),
-    .enable(valid_stage[0]),
+    .enable(valid_stage[0] & ~rst),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );

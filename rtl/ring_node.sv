@@ -72,10 +72,15 @@ module ring_node
   logic payload;
   logic status;
 
-  assign header = in_valid & in_sop;
+  // A word that arrives while the ring is in reset is dropped, so none of its classes may act on the register map, the
+  // loader, the commit or the error flags.
+  logic word_valid;
+
+  assign word_valid = in_valid & ~ring_rst;
+  assign header = word_valid & in_sop;
   assign take = header & ~in_rsp & (in_hop == 4'd0);
-  assign payload = in_valid & ~in_sop & taken & (count != length);
-  assign status = in_valid & ~in_sop & taken & (count == length);
+  assign payload = word_valid & ~in_sop & taken & (count != length);
+  assign status = word_valid & ~in_sop & taken & (count == length);
 
   // Operation and length check of a header
   logic header_fault;

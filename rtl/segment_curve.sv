@@ -54,8 +54,10 @@ module segment_curve
   logic bypass_clk;
   logic bypass;
 
-  assign load_starts = tok_next_in | load_now;
-  assign load_fields = tok_in | load_now;
+  // The active tables have no reset, so a token or an at-once load that meets the first edge of a core reset must not
+  // load them.
+  assign load_starts = (tok_next_in | load_now) & ~rst;
+  assign load_fields = (tok_in | load_now) & ~rst;
 
   clock_gate u_bypass_gate (
     .clk(clk),

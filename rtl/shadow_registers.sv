@@ -254,14 +254,18 @@ module shadow_registers
   end
 
   // ERRORS
-  // A flag is set by its event even in the cycle of a clear or of a ring reset.
+  // A flag is set by its event even in the cycle of a clear. A ring reset clears every flag in each of its cycles.
   logic [6:0] errors;
   logic [6:0] errors_clear;
 
-  assign errors_clear = ring_rst ? 7'h7F : (write & (address == ADDR_ERRORS)) ? wdata[6:0] : 7'h00;
+  assign errors_clear = (write & (address == ADDR_ERRORS)) ? wdata[6:0] : 7'h00;
 
   always_ff @(posedge ring_clk) begin
-    errors <= (errors & ~errors_clear) | error_events;
+    if (ring_rst) begin
+      errors <= '0;
+    end else begin
+      errors <= (errors & ~errors_clear) | error_events;
+    end
   end
 
   // DECODE

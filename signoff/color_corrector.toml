@@ -38,8 +38,9 @@ reason = "each reset is asserted asynchronously and released through the two-flo
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_commit_ring.request", "u_commit_ring.promote", "u_commit_ring.cancel", "u_commit_core.acknowledge",
-  "u_loader_ring.request", "u_loader_core.acknowledge", "u_loader_core.lattice_enabled", "u_rst_core.released"]
-reason = "commit and lattice loader handshakes, and the core status bits read by the ring, each through a two-flop synchronizer"
+  "u_loader_ring.request", "u_loader_core.acknowledge", "u_loader_core.lattice_enabled", "u_rst_core.released",
+  "core_ready", "ready_request", "ready_acknowledge"]
+reason = "commit and lattice loader handshakes, the core readiness handshake, and the core status bits read by the ring, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

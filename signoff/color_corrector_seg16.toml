@@ -38,8 +38,9 @@ reason = "each reset is asserted asynchronously and released through the two-flo
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_commit_ring.request", "u_core.u_commit_ring.promote", "u_core.u_commit_ring.cancel", "u_core.u_commit_core.acknowledge",
-  "u_core.u_loader_ring.request", "u_core.u_loader_core.acknowledge", "u_core.u_loader_core.lattice_enabled", "u_core.u_rst_core.released"]
-reason = "commit and lattice loader handshakes, and the core status bits read by the ring, each through a two-flop synchronizer"
+  "u_core.u_loader_ring.request", "u_core.u_loader_core.acknowledge", "u_core.u_loader_core.lattice_enabled", "u_core.u_rst_core.released",
+  "u_core.core_ready", "u_core.ready_request", "u_core.ready_acknowledge"]
+reason = "commit and lattice loader handshakes, the core readiness handshake, and the core status bits read by the ring, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
