@@ -70,27 +70,22 @@ module commit_ring (
 
   // An abort that ends while the ring is still in reset is reported once the reset is over, because the reset clears
   // ERRORS in every cycle that it lasts. The report outlasts a short core reset inside the ring reset. Both domains in
-  // reset for BOTH_RESET_CYCLES cycles clear it, as at power-up, where the flop starts at any value and no other state
-  // can tell a power-up from a long core reset.
-  localparam logic [2:0] BOTH_RESET_CYCLES = 3'd5;
-
+  // reset for five consecutive cycles clear it, as at power-up, where the flop starts at any value and no other state
+  // can tell a power-up from a long core reset. The cycles are counted by a shift register, which fills within those
+  // cycles from any start.
   logic       abort_now;
   logic       abort_report;
   logic       both_in_reset;
-  logic [2:0] both_reset_count;     // consecutive cycles with both domains in reset, saturating
+  logic [3:0] both_reset_history;   // both domains in reset in each of the last four cycles
   logic       both_reset_long;
 
   assign abort_now = (state == REQUEST) & acknowledge_sync & result_aborted;
   assign aborted_event = (abort_now | abort_report) & ~ring_rst;
   assign both_in_reset = ring_rst & core_reset;
-  assign both_reset_long = both_in_reset & (both_reset_count >= BOTH_RESET_CYCLES - 3'd1);
+  assign both_reset_long = both_in_reset & (&both_reset_history);
 
   always_ff @(posedge ring_clk) begin
-    if (~both_in_reset) begin
-      both_reset_count <= 3'd0;
-    end else if (~both_reset_long) begin
-      both_reset_count <= both_reset_count + 3'd1;
-    end
+    both_reset_history <= {both_reset_history[2:0], both_in_reset};
   end
 
   always_ff @(posedge ring_clk) begin
