@@ -72,7 +72,8 @@
       "+test=ring",
       "+test=units",
       "+test=aborts",
-      "+test=startmove"
+      "+test=startmove",
+      "+test=resetedges"
     ]
   },
   "spec": "doc/plan.rst",

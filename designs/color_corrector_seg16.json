@@ -74,6 +74,7 @@
       "+test=units",
       "+test=aborts",
       "+test=startmove",
+      "+test=resetedges",
       "+test=seg8load",
       "+test=probes +core_period_ns=1.6"
     ],

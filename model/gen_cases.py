@@ -127,6 +127,11 @@ class Case:
         self.video_drop = 0
         self.ring_drop = 0
 
+        # With edges_judged set, the bench also judges the outputs at the first two edges that sample a reset low,
+        # where the domain still takes words (ring_late counts them down).
+        self.edges_judged = False
+        self.ring_late = 0
+
     # VIDEO PROGRAM
     def video_entry(self, op, value=0, tuser=0, tlast=0, taken=0, check=0, tdata=0, expected=0):
         self.video.append(op << 156 | self.rst_n << 155 | tuser << 154 | tlast << 153 | taken << 152 |
@@ -214,7 +219,7 @@ class Case:
                          expect_sop << 119 | flag << 118 | tries << 96 | data << 64 | expected << 32 | mask | value)
 
     def r_word(self, data, sop=0, expected=None, expect_sop=None, mask=FULL, record=False):
-        live = self.ring_rst_n == 1 and self.ring_drop == 0
+        live = (self.ring_rst_n == 1 or self.ring_late > 0) and self.ring_drop == 0
         expected = data if expected is None else expected
         expect_sop = sop if expect_sop is None else expect_sop
         if live:
@@ -222,12 +227,14 @@ class Case:
         else:
             self.ring_entry(OP_WORD, 1, sop, data)
         self.ring_drop = max(0, self.ring_drop - 1)
+        self.ring_late = max(0, self.ring_late - 1)
         self.ring_ns += RING_NS
 
     def r_idle(self, cycles):
         if cycles > 0:
             self.ring_entry(OP_IDLE, value=cycles)
             self.ring_drop = max(0, self.ring_drop - cycles)
+            self.ring_late = max(0, self.ring_late - cycles)
             self.ring_ns += cycles * RING_NS
 
     def r_mark(self):
@@ -243,9 +250,12 @@ class Case:
                         tries=tries)
         self.ring_ns += 8 * RING_NS
 
-    def r_rule(self, condition_mask, condition, required, must_match=True):
-        """Of the words recorded since the last rule, the first to match the condition must have the required bits."""
-        self.ring_entry(OP_RULE, data=condition_mask, expected=condition, mask=required, flag=int(must_match))
+    def r_rule(self, condition_mask, condition, required, must_match=True, pairs=0):
+        """Of the words recorded since the last rule, the first to match the condition must have the required bits.
+        With pairs set, the first pairs words are the conditions and each later word k is judged against word
+        (k - pairs) mod pairs: where that one matches the condition, word k must have the required bits."""
+        self.ring_entry(OP_RULE, data=condition_mask, expected=condition, mask=required, flag=int(must_match),
+                        tries=pairs)
 
     def wait_settled(self):
         """Poll STATUS until it reads exactly what the scenario expects at rest."""
@@ -253,6 +263,8 @@ class Case:
         self.r_poll(cc.ADDR_STATUS, FULL, self.status())
 
     def ring_reset(self):
+        if self.edges_judged and self.ring_rst_n == 1:
+            self.ring_late = 2
         self.ring_rst_n = 0
         self.read_valid = False
         self.shadow.raw[cc.ADDR_ERRORS] = 0
@@ -341,6 +353,8 @@ class Case:
         length = len(payload) if length is None else length
         head = cc.header(op, hop, length, addr, response=bool(rsp))
         sent = payload if cut is None else payload[:cut]
+        if self.ring_late:
+            raise ValueError('%s: a packet sent at the edges that sample a ring reset low' % self.name)
         live = self.ring_rst_n == 1 and self.ring_drop == 0
 
         if rsp or hop != 0 or not live:
@@ -439,7 +453,7 @@ class Case:
         watchdog = int(3 * (self.video_ns + self.ring_ns) + 20000)
         self.video_entry(OP_END)
         self.ring_entry(OP_END)
-        video = [OP_HEADER << 156 | watchdog << 32 | MAGIC] + self.video
+        video = [OP_HEADER << 156 | int(self.edges_judged) << 64 | watchdog << 32 | MAGIC] + self.video
         ring = [OP_HEADER << 124 | MAGIC] + self.ring
         if len(video) > VIDEO_WORDS or len(ring) > RING_WORDS:
             raise ValueError('%s: %d video and %d ring words, the testbench holds %d and %d' %
@@ -1007,6 +1021,204 @@ def run_resets(case):
     settled = case.r_mark()
     case.v_wait(settled)
     case.v_frame(case.random_pixels(64), 32)
+
+
+# RESET EDGES
+# A reset input is sampled low first at edge A0, and the domain is in reset from A0 + 2. In this run the bench judges
+# the outputs at A0 and A0 + 1 as well, where the domain still takes beats and words.
+SHORT_FALL = 10           # a short core reset falls about 1 ns after the ring_clk edge that takes this word after a mark
+SHORT_PAIRED = 5          # STATUS reads of a paired reset, at 1 + phase + 3 k ring_clk edges after the fall
+SHORT_READ_MASK = FULL & ~CORE_READY
+SETTLED_MASK = COMMIT_PENDING | LATTICE_BUSY | CORE_READY | DEFAULTS_PENDING
+
+
+def v_run(case, beats, beats_per_line=32):
+    """Beats of random pixels with no start of frame."""
+    case.v_beats(case.random_pixels(2 * beats), beats_per_line)
+
+
+def short_core_reset(case, length, ring_words, video_after=True):
+    """A core reset of length clk cycles, asserted 1 to 2 ns after the ring_clk edge that takes word SHORT_FALL after a
+    new mark, on video that runs up to it. ring_words(case) sends the ring's words from the first one after the mark.
+    Returns the video mark set once the reset has ended."""
+    start = case.r_mark()
+    ring_words(case)
+    case.v_wait(start)
+    fall_ps = 10000 * SHORT_FALL + 5100
+    v_run(case, int((fall_ps / 1000 - 3) / CLK_NS))
+    case.v_delay(fall_ps)
+    case.core_reset()
+    v_run(case, length)
+    case.core_release()
+    if video_after:
+        v_run(case, 40)
+    return case.v_mark()
+
+
+def status_reads(offsets):
+    """STATUS reads whose payload words are taken offset ring_clk edges after the edge before a short reset."""
+    def send(case):
+        sent = 0
+        for offset in offsets:
+            header = SHORT_FALL + offset - 1
+            case.r_idle(header - 1 - sent)
+            case.read(cc.ADDR_STATUS, masks=[SHORT_READ_MASK], record=True)
+            sent = header + 2
+    return send
+
+
+def request_at(op, offset):
+    """One commit at once or lattice read whose status word is taken offset ring_clk edges after the edge before a
+    short reset. Either answer is allowed here, and the status word is recorded for the rule."""
+    address = cc.lattice_address(6, 11) if op == cc.OP_LATTICE_READ else 0
+
+    def send(case):
+        case.r_idle(SHORT_FALL + offset - 2)
+        head = cc.header(op, 0, 0, address)
+        case.r_word(head, sop=1, expected=head | RSP)
+        case.r_word(0, expected=0, mask=FULL & ~cc.STATUS_REFUSED, record=True)
+    return send
+
+
+def run_resetedges(case):
+    case.edges_judged = True
+    case.start()
+    control = ALL_BYPASSED & ~LIFT_BYPASS
+    case.read(cc.ADDR_ERRORS)
+
+    # Core resets of 4, 2 and 3 cycles with a beat taken at every edge: vid_out_tdata keeps the beat that left at A0 + 1
+    case.write_fields(lift_gain_fields((5200, 3100, 4600), (150, -80, 40), control))
+    ready = case.commit_at_once()
+    case.v_wait(ready)
+    for length in (4, 2, 3):
+        v_run(case, 60)
+        case.core_reset()
+        v_run(case, length)
+        case.core_release()
+        v_run(case, 60)
+    released = case.v_mark()
+    case.r_wait(released)
+    case.wait_settled()
+
+    # Ring resets of 6 cycles. The payload of a write packet taken at A0 + 2 is dropped, while one taken at A0 + 1
+    # still writes its segment register. Segment registers have no reset, so they show it.
+    base = cc.segment_address(0, 6, 1)
+    slope = cc.segment_address(0, 6, 2)
+    case.write(base, 0x1111)
+    case.write(slope, 0x5555)
+    case.r_idle(4)
+    for late in (1, 0):
+        address, value = (base, 0x2222) if late else (slope, 0x3333)
+        head = cc.header(cc.OP_REG_WRITE, 0, 1, address)
+        case.ring_reset()
+        case.r_idle(late)
+        case.r_word(head, sop=1, expected=head | RSP)
+        if not late:
+            case.shadow.write(address, value)
+        case.r_word(value)
+        case.r_word(0)
+        case.r_idle(3 - late)
+        case.ring_release()
+        case.r_idle(2)
+        case.wait_settled()
+        case.read(address)
+        case.read(cc.ADDR_ERRORS)
+
+    # Ring resets of 8 cycles with a header at E0 or E0 + 1: reserved OP, wrong LEN, and a write whose payload
+    # at E0 + 2 is then a stray word. None is taken or sets a flag.
+    for op, length, late in ((6, 0, 1), (cc.OP_COMMIT_AT_FRAME, 5, 1), (7, 2, 0), (cc.OP_REG_WRITE, 1, 1)):
+        case.ring_reset()
+        case.r_idle(8)
+        case.ring_release()
+        case.r_idle(late)
+        case.r_word(cc.header(op, 0, length, base), sop=1)
+        if op == cc.OP_REG_WRITE:
+            case.r_word(0x4444)
+            case.r_word(0)
+        case.r_idle(4)
+        case.wait_settled()
+        case.read(cc.ADDR_ERRORS)
+    case.read(base)
+
+    # A commit at frame that a 16-cycle ring reset cancels, with a two-cycle core reset from 9 to 12 ring_clk cycles
+    # into the ring reset: commit_aborted once the ring reset has ended
+    for delay in (9, 10, 11, 12):
+        case.write(cc.ADDR_ERRORS, 0x7F)
+        case.write_fields(lift_gain_fields((3000 + 100 * delay, 5000, 4096), (0, 64, -64), control))
+        case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
+        armed = case.r_mark()
+        case.ring_reset()
+        case.r_idle(16)
+        case.ring_release()
+        case.r_idle(2)
+
+        fall_ps = 10000 * (delay + 1) + 6000
+        case.v_wait(armed)
+        v_run(case, int((fall_ps / 1000 - 3) / CLK_NS))
+        case.v_delay(fall_ps)
+        case.core_reset()
+        case.v_delay(fall_ps + 20000)
+        case.core_release()
+        v_run(case, 40)
+        released = case.v_mark()
+
+        case.r_wait(released)
+        case.wait_commit_done()
+        case.error('commit_aborted')
+        case.wait_settled()
+        case.read(cc.ADDR_ERRORS)
+        case.read(cc.ADDR_GAIN, 3)
+    case.write(cc.ADDR_ERRORS, 0x7F)
+
+    # Short core resets on video with a committed set. Every third ring_clk cycle, from before each reset to 30 cycles
+    # after it, a read samples STATUS, and one of them must find core_ready 0.
+    case.write_fields(lift_gain_fields((4500, 3800, 5100), (-60, 90, 0), control))
+    case.r_wait(case.v_drain())
+    ready = case.commit_at_once()
+    case.v_wait(ready)
+    phases = [0, 1, 2] * 8
+    case.rng.shuffle(phases)
+    for phase in phases:
+        reads = status_reads(range(phase - 6, 33, 3))
+        released = short_core_reset(case, case.rng.randint(2, 4), reads)
+        case.r_rule(CORE_READY, 0, 0)
+        case.r_wait(released)
+        case.wait_settled()
+        case.r_wait(case.v_drain())
+        ready = case.commit_at_once()
+    case.v_wait(ready)
+    case.read(cc.ADDR_ERRORS)
+
+    # Requests while core_ready reads 0. For each phase, one reset samples STATUS at 1 + phase + 3 k edges after the
+    # fall, and each later reset of the same length and timing sends one commit at once or lattice read whose status
+    # word is taken at one of those edges. Where the read found core_ready 0, the request must be refused.
+    for phase in range(3):
+        length = 2 + phase
+        offsets = [1 + phase + 3 * k for k in range(SHORT_PAIRED)]
+        released = short_core_reset(case, length, status_reads(offsets))
+        case.r_wait(released)
+        case.wait_settled()
+        case.r_wait(case.v_drain())
+        ready = case.commit_at_once()
+        for op in (cc.OP_COMMIT_AT_ONCE, cc.OP_LATTICE_READ):
+            for offset in offsets:
+                case.v_wait(ready)
+                released = short_core_reset(case, length, request_at(op, offset), video_after=False)
+
+                # Either answer leaves the core idle, but the active set, lattice_read_valid and ERRORS differ, so
+                # each is made known again.
+                case.r_wait(released)
+                case.pending = None
+                case.r_poll(cc.ADDR_STATUS, SETTLED_MASK, CORE_READY)
+                case.core_ready = True
+                case.lattice_check(6, 11, 0, known=False)
+                case.write(cc.ADDR_ERRORS, 0x7F)
+                ready = case.commit_at_once()
+        case.r_rule(CORE_READY, 0, cc.STATUS_REFUSED, pairs=SHORT_PAIRED)
+    case.v_wait(ready)
+    v_run(case, 64)
+    case.r_wait(case.v_mark())
+    case.read(cc.ADDR_ERRORS)
 
 
 def lattice_function(r, g, b):
@@ -1700,6 +1912,7 @@ RUNS = {
     'units': (run_units, 8),
     'aborts': (run_aborts, 9),
     'startmove': (run_startmove, 11),
+    'resetedges': (run_resetedges, 13),
 }
 
 # Runs of the 16-segment level alone

@@ -130,6 +130,7 @@ module color_corrector_tb;
   int video_mark = 0;
   int ring_mark = 0;
   realtime ring_mark_time = 0;
+  logic edges_judged = 1'b0;     // from the video program's header
   logic [31:0] junk = 32'h5EED_1234;
 
   function automatic logic [31:0] next_junk();
@@ -155,10 +156,17 @@ module color_corrector_tb;
   int latency_max = -1;
   int latency_min = 1 << 30;
 
+  // The reset falls before edge A0 = cycle + 1 and acts at A0 + 2. A beat expected to leave from then on is flushed.
+  // Unless the program asks for the edges to be judged, nothing is judged before A0 + 2.
   task automatic set_core_reset(input logic level);
     if (rst_n === 1'b1 && level === 1'b0) begin
-      expected_beats.delete();
-      video_reset_cycle = cycle;
+      if (edges_judged) begin
+        while (expected_beats.size() != 0 && expected_beats[$].taken + LATENCY - 1 >= cycle + 3)
+          void'(expected_beats.pop_back());
+      end else begin
+        expected_beats.delete();
+        video_reset_cycle = cycle;
+      end
     end
     rst_n = level;
   endtask
@@ -174,11 +182,14 @@ module color_corrector_tb;
     vid_in_tdata = {next_junk(), next_junk(), low_junk[7:0]};
   endtask
 
+  int video_pc = 0;
+
   task automatic video_driver();
     int pc = 1;
     logic [159:0] entry;
     forever begin
       entry = video_program[pc];
+      video_pc = pc;
       case (entry[159:156])
         OP_BEAT: begin
           @(negedge clk);
@@ -244,11 +255,12 @@ module color_corrector_tb;
         last_out_cycle = cycle;
       end else begin
         if (vid_out_tvalid !== 1'b0) fail("vid_out_tvalid is unknown");
-        // The edge at which a core reset acts may still load a flushed beat's data, so the held value starts there.
-        if (cycle == video_reset_cycle + 3) last_out_data = vid_out_tdata;
-        if (beats_out != 0 && vid_out_tdata !== last_out_data)
+        // A changed value is reported once and then held to, so that each change counts as one error.
+        if (beats_out != 0 && vid_out_tdata !== last_out_data) begin
           fail($sformatf("vid_out_tdata %h while tvalid is low, expected the last beat %h", vid_out_tdata,
                          last_out_data));
+          last_out_data = vid_out_tdata;
+        end
         if (vid_out_tuser !== 1'b0 || vid_out_tlast !== 1'b0)
           fail($sformatf("vid_out tuser/tlast %b%b while tvalid is low", vid_out_tuser, vid_out_tlast));
         if (expected_beats.size() != 0 && cycle + 1 - expected_beats[0].taken >= LATENCY)
@@ -285,7 +297,7 @@ module color_corrector_tb;
                        ring_expect_sop, ring_expect_data, ring_expect_mask));
       ring_words_checked++;
     end
-    if (ring_rst_n === 1'b1 && level === 1'b0) ring_reset_cycle = ring_cycle;
+    if (ring_rst_n === 1'b1 && level === 1'b0 && !edges_judged) ring_reset_cycle = ring_cycle;
     ring_rst_n = level;
     ring_in_valid = valid;
     ring_in_sop = valid & sop;
@@ -325,11 +337,35 @@ module color_corrector_tb;
   endtask
 
   // Of the recorded words, in the order taken, the first that matches the condition must have every required bit set.
+  // A rule with pairs takes the first pairs words as conditions: each later word k must have the required bits where
+  // word (k - pairs) mod pairs matches.
   task automatic ring_rule(input logic [127:0] entry);
     logic [31:0] condition_mask = entry[95:64];
     logic [31:0] condition = entry[63:32];
     logic [31:0] required = entry[31:0];
+    int pairs = int'(entry[111:96]);
     int first = -1;
+    int judged = 0;
+    if (pairs != 0) begin
+      if (samples.size() <= pairs)
+        fail($sformatf("ring program %0d: %0d recorded words, a rule of %0d pairs needs more", ring_pc,
+                       samples.size(), pairs));
+      for (int k = pairs; k < samples.size(); k++)
+        if ((samples[(k - pairs) % pairs] & condition_mask) === condition) begin
+          judged++;
+          if ((samples[k] & required) !== required)
+            fail($sformatf("ring program %0d: recorded word %0d reads %h, lacks bits %h, where word %0d reads %h",
+                           ring_pc, k + 1, samples[k], required, (k - pairs) % pairs + 1,
+                           samples[(k - pairs) % pairs]));
+        end
+      $display("ring program %0d: %0d of %0d words judged against a condition that held", ring_pc, judged,
+               samples.size() - pairs);
+      if (judged == 0 && entry[118])
+        fail($sformatf("ring program %0d: none of %0d conditions matches %h under %h", ring_pc, pairs, condition,
+                       condition_mask));
+      samples.delete();
+      return;
+    end
     foreach (samples[k])
       if (first < 0 && (samples[k] & condition_mask) === condition) first = k;
     if (first >= 0 && (samples[first] & required) !== required)
@@ -400,7 +436,8 @@ module color_corrector_tb;
   initial begin : watchdog
     wait (watchdog_ns != 0);
     while ($realtime < watchdog_ns) #100ns;
-    $display("ERROR watchdog: the run did not finish within %0d ns", watchdog_ns);
+    $display("ERROR watchdog: the run did not finish within %0d ns (video program %0d, ring program %0d)", watchdog_ns,
+             video_pc, ring_pc);
     $display("BENCH FAIL");
     $finish;
   end
@@ -420,6 +457,7 @@ module color_corrector_tb;
       $finish;
     end
     watchdog_ns = longint'(video_program[0][63:32]);
+    edges_judged = video_program[0][64];
     $display("run %s: %0d segments, clk period %0.3f ns, watchdog %0d ns", test, SEGMENTS, period_ns, watchdog_ns);
 
     // Each side idles once its program ends, until the other's has ended too.
