@@ -33,6 +33,18 @@ control state is reset: valid bits, sidebands, the commit token, state machines,
 and handshake flags. Datapath registers and the segment tables have no reset. Every reset register is on an ungated clock,
 or its clock gate's enable includes the reset, so that a reset reaches it while its unit is idle.
 
+A register that keeps its value past a reset, or drives a port, must not act on a word or a strobe from before the edge
+at which its domain enters reset. Its load is therefore qualified by the synchronized reset: the ring node's word
+classes (so the register map, the segment tables, the lattice staging and the commit take no word at A0 + 2 or E0 + 1),
+the ERRORS flags, the output register, the table strobes, the lattice write and the loader's readback. Datapath
+registers inside the pipeline still load at that edge, because no valid bit marks their contents afterwards.
+
+The core's readiness crosses to the ring through a four-phase handshake (``ready_request`` and ``ready_acknowledge``
+in ``color_corrector``): a core reset raises the request, the ring acknowledges it once it has seen core_ready low,
+and core_ready rises only after the request and the acknowledge have both fallen. A core reset of two ``clk`` cycles
+therefore holds STATUS.core_ready at 0 for at least six ``ring_clk`` cycles. The ring judges "both domains in reset"
+from the synchronized core reset itself, so the commit handshake's reset handling keeps its timing.
+
 Pipeline
 --------
 
@@ -182,8 +194,9 @@ Curve accuracy
 
 ``SEGMENTS`` is 8, the smallest count that the specification accepts, because the instance count at the first synthesis
 was far above the planned 50,000 at any count (see Size). The reference model fits each curve and reports its worst error
-against the exact curve over inputs 0 to 16384 (``python3 model/curve_report.py``). At 8 segments the fitted curves meet
-these bounds, in LSB of the 16-bit pixel value for the linearizer and in 12-bit output codes for gamma:
+against the exact curve over inputs 0 to 16384 (``python3 model/curve_report.py``), whose figures at 8 and 16 segments
+are in doc/interface.rst, section Curve accuracy. The fitted curves stay within these bounds, in LSB of the 16-bit pixel
+value for the linearizer at 8 segments and in 12-bit output codes for gamma:
 
 ======= ================ ============= ================ ================
 Curve   Linearizer (LSB) Gamma (codes) Gamma, 16 seg.   Gamma, 32 seg.
@@ -194,8 +207,9 @@ BT.1886 1.7              30.5          9.9              3.4
 ======= ================ ============= ================ ================
 
 Every fitted curve is monotonic over the whole signed input range. The gamma direction is poor near black, where the
-curve is steepest and the segment's slope field cannot follow it: the worst errors lie at inputs below 120. Above 1024 the worst gamma error is 80 codes for PQ, 38 for HLG and 26 for BT.1886 at 8 segments. A wider
-slope field or a per-segment scale would cut this without more segments, and is listed as open in the README.
+curve is steepest and the segment's slope field cannot follow it: the worst errors lie at inputs below 120. Above 1024
+the worst gamma error at 8 segments is at most 81 codes for PQ, 39 for HLG and 26 for BT.1886. A wider slope field or a
+per-segment scale would cut this without more segments, and is listed as open in the README.
 
 Parameter commit
 ----------------
@@ -296,24 +310,24 @@ Timing budget
 At SS a cycle of 941 ps loses 30 ps to setup uncertainty, about 84 ps to the scan flip-flop's clock-to-output, about 28 ps
 to its setup, and about 70 ps to clock skew and 5% OCV, which leaves about 730 ps of logic. Stages are planned at 700 ps,
 and multipliers wider than about 9 x 9 are split over two stages. LVT is the base flavor, SLVT is allowed on up to 28% of
-the instances, and RVT serves hold buffers. The macro's read data arrives 218 ps after its clock (typical view, derated
-10%), so the stage after the macro holds only the three-way node select and the read register.
+the instances, and hold buffers are LVT or SLVT BUF cells. The macro's read data arrives 218 ps after its clock (typical
+view, derated 10%), so the stage after the macro holds only the three-way node select and the read register.
 
 Wire estimates and stage margins
 --------------------------------
 
 Each stage of the flow repairs timing on its own view of the wires:
 
-============ =================================================== ==============
+============ =================================================== =========================
 Stage        Wires                                               Setup margin
-============ =================================================== ==============
-synthesis    none (the timing view of the flow)                  170 ps
-floorplan    none                                                170 ps
+============ =================================================== =========================
+synthesis    none (the timing view of the flow)                  225 ps, derivative 170 ps
+floorplan    none                                                225 ps, derivative 170 ps
 placement    placement estimate, the mean of M2 to M6 per um     100 ps
 clock tree   placement estimate                                  85 ps
 global route global-route estimate, each net's own layers        15 ps
 route, ECO   OpenRCX extraction with the kit's rules             10 ps
-============ =================================================== ==============
+============ =================================================== =========================
 
 Both estimates price wire by the layer RC of the technology setup (tech/README.rst). The resistance of each layer is
 the extraction rules' value, and the capacitance of M2 to M7 is fitted over every signal net of routed layouts of both
