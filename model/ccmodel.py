@@ -42,7 +42,7 @@ BANK_WORDS = 256
 # color_corrector has 8 segments a curve and color_corrector_seg16 has 16. The package's default gives the count
 # unless CC_SEGMENTS is set in the environment or set_segments() picks the other level.
 ID_VARIANTS = {8: 0x00, 16: 0x10}
-ID_REVISION = 0x02
+ID_REVISION = 0x03
 
 
 def id_value(segments):

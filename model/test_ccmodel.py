@@ -28,7 +28,7 @@ def sync_clamp(code):
     return min(max(code, 16), 4079)
 
 
-ID_BY_SEGMENTS = {8: 0x4343_0002, 16: 0x4343_1002}
+ID_BY_SEGMENTS = {8: 0x4343_0003, 16: 0x4343_1003}
 
 
 @pytest.fixture
@@ -56,8 +56,8 @@ def test_sizes_follow_package():
 
 def test_segments_from_package_or_environment():
     environment = {key: value for key, value in os.environ.items() if key != 'CC_SEGMENTS'}
-    assert model_segments(environment) == ['8', '0x43430002']
-    assert model_segments(dict(environment, CC_SEGMENTS='16')) == ['16', '0x43431002']
+    assert model_segments(environment) == ['8', '0x43430003']
+    assert model_segments(dict(environment, CC_SEGMENTS='16')) == ['16', '0x43431003']
 
 
 def test_id_follows_package():
@@ -84,7 +84,7 @@ def test_id_and_config_per_level(segments):
 
 
 def test_set_segments(seg16):
-    assert cc.SEGMENTS == 16 and cc.ID_VALUE == 0x4343_1002
+    assert cc.SEGMENTS == 16 and cc.ID_VALUE == 0x4343_1003
     regs = cc.Registers()
     assert regs.read(cc.ADDR_CONFIG) == 16 | 39 << 8
     assert len(regs.tables[0]) == 16
