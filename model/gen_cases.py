@@ -250,12 +250,12 @@ class Case:
                         tries=tries)
         self.ring_ns += 8 * RING_NS
 
-    def r_rule(self, condition_mask, condition, required, must_match=True, pairs=0):
+    def r_rule(self, condition_mask, condition, required, must_match=True, group=0):
         """Of the words recorded since the last rule, the first to match the condition must have the required bits.
-        With pairs set, the first pairs words are the conditions and each later word k is judged against word
-        (k - pairs) mod pairs: where that one matches the condition, word k must have the required bits."""
+        With group set, the words are taken in groups of that size instead: where the first word of a group matches
+        the condition, the others must have the required bits."""
         self.ring_entry(OP_RULE, data=condition_mask, expected=condition, mask=required, flag=int(must_match),
-                        tries=pairs)
+                        tries=group)
 
     def wait_settled(self):
         """Poll STATUS until it reads exactly what the scenario expects at rest."""
@@ -838,8 +838,8 @@ def run_commits(case):
     case.v_idle(10)
     released = case.v_mark()
     case.r_wait(released)
-    case.wait_settled()
     case.pending = None
+    case.wait_settled()
     case.error('commit_aborted')
     case.read(cc.ADDR_ERRORS)
     case.read(cc.ADDR_GAIN, 3)
@@ -898,8 +898,7 @@ def run_aborts(case):
     control = ALL_BYPASSED & ~LIFT_BYPASS
 
     # A core reset aborts a commit at frame that waits, then an at-once commit follows 0 to 7 ring_clk cycles after
-    # the core is out of reset. The at-once commit is accepted, so it must load its values, also while the aborted
-    # commit still reads as pending.
+    # STATUS first reads core_ready 1 again. The at-once commit is accepted, so it must load its values.
     for delay in range(8):
         case.write_fields(lift_gain_fields((3000 + 500 * delay, 6000, 2000), (100, -100, 0), control))
         case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
@@ -912,6 +911,7 @@ def run_aborts(case):
         case.v_idle(25)
         released = case.v_mark()
         case.r_wait(released)
+        case.r_poll(cc.ADDR_STATUS, CORE_READY, CORE_READY)
         case.r_idle(delay)
         case.core_ready = True
         case.r_packet(cc.OP_COMMIT_AT_ONCE, 0)
@@ -924,6 +924,30 @@ def run_aborts(case):
         case.v_wait(loaded)
         case.v_frame(case.random_pixels(64), 32)
         case.r_wait(case.v_drain())
+
+    # A short core reset while a commit at frame waits, with an at-once commit whose status word is taken 1 or 2
+    # ring_clk edges after R0, before core_ready need read 0. One that is accepted there joins the commit that the
+    # core reset aborts, so the ring must request it again and it must load. It enables the lattice, which STATUS
+    # shows, and a rule requires lattice_enabled after every accepted one. Video idles meanwhile, because the lattice
+    # holds no function.
+    for index, offset in enumerate((1, 2, 1, 2)):
+        case.write(cc.ADDR_CONTROL, ALL_BYPASSED | LATTICE_ENABLE)
+        case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
+        released = short_core_reset(case, 2 + 2 * (index // 2), open_request(cc.OP_COMMIT_AT_ONCE, offset),
+                                    video_after=False)
+        case.r_wait(released)
+        case.pending = None
+        case.r_poll(cc.ADDR_STATUS, SETTLED_MASK, CORE_READY)
+        case.core_ready = True
+        case.read(cc.ADDR_STATUS, masks=[FULL & ~LATTICE_ENABLED], record=True)
+        case.error('commit_aborted')
+        case.read(cc.ADDR_ERRORS, masks=[FULL & ~ERROR['commit_refused']])
+        case.write(cc.ADDR_ERRORS, 0x7F)
+        case.write(cc.ADDR_CONTROL, control)
+        ready = case.commit_at_once()
+    case.r_rule(cc.STATUS_REFUSED, 0, LATTICE_ENABLED, group=2)
+    case.v_wait(ready)
+    case.v_frame(case.random_pixels(64), 32)
 
 
 def run_resets(case):
@@ -1027,8 +1051,12 @@ def run_resets(case):
 # A reset input is sampled low first at edge A0, and the domain is in reset from A0 + 2. In this run the bench judges
 # the outputs at A0 and A0 + 1 as well, where the domain still takes beats and words.
 SHORT_FALL = 10           # a short core reset falls about 1 ns after the ring_clk edge that takes this word after a mark
-SHORT_PAIRED = 5          # STATUS reads of a paired reset, at 1 + phase + 3 k ring_clk edges after the fall
-SHORT_READ_MASK = FULL & ~CORE_READY
+
+# A short core reset falls 1 to 2 ns after ring_clk edge R0 and lasts 2 to 4 clk cycles, so rst_n rises by R0 + 6 ns.
+# core_ready must fall within 30 ns of the assertion and rise again 50 to 120 ns after rst_n does, so a read at edge
+# R0 + k finds it 1 for k up to 0, 0 for k of 4 and 5, and 1 from k = 13. Other edges may find either.
+SHORT_LOW = (4, 5)
+SHORT_READY = 13
 SETTLED_MASK = COMMIT_PENDING | LATTICE_BUSY | CORE_READY | DEFAULTS_PENDING
 
 
@@ -1039,8 +1067,8 @@ def v_run(case, beats, beats_per_line=32):
 
 def short_core_reset(case, length, ring_words, video_after=True):
     """A core reset of length clk cycles, asserted 1 to 2 ns after the ring_clk edge that takes word SHORT_FALL after a
-    new mark, on video that runs up to it. ring_words(case) sends the ring's words from the first one after the mark.
-    Returns the video mark set once the reset has ended."""
+    new mark, on video that runs up to it and, with video_after, after it. ring_words(case) sends the ring's words from
+    the first one after the mark. Returns the video mark set once the reset has ended."""
     start = case.r_mark()
     ring_words(case)
     case.v_wait(start)
@@ -1052,31 +1080,45 @@ def short_core_reset(case, length, ring_words, video_after=True):
     case.core_release()
     if video_after:
         v_run(case, 40)
+    else:
+        case.v_idle(40)
     return case.v_mark()
 
 
 def status_reads(offsets):
-    """STATUS reads whose payload words are taken offset ring_clk edges after the edge before a short reset."""
+    """Recorded STATUS reads whose payload words are taken offset ring_clk edges after R0, the edge before a short
+    reset. core_ready is judged where the specification fixes it."""
     def send(case):
         sent = 0
         for offset in offsets:
             header = SHORT_FALL + offset - 1
             case.r_idle(header - 1 - sent)
-            case.read(cc.ADDR_STATUS, masks=[SHORT_READ_MASK], record=True)
+            fixed = offset <= 0 or offset in SHORT_LOW or offset >= SHORT_READY
+            case.core_ready = offset <= 0 or offset >= SHORT_READY
+            case.read(cc.ADDR_STATUS, masks=[FULL if fixed else FULL & ~CORE_READY], record=True)
             sent = header + 2
     return send
 
 
-def request_at(op, offset):
-    """One commit at once or lattice read whose status word is taken offset ring_clk edges after the edge before a
-    short reset. Either answer is allowed here, and the status word is recorded for the rule."""
-    address = cc.lattice_address(6, 11) if op == cc.OP_LATTICE_READ else 0
-
+def open_request(op, offset):
+    """A commit or lattice access whose status word is taken offset ring_clk edges after R0, where core_ready may read
+    either value. Either answer is allowed, and the status word is recorded."""
     def send(case):
         case.r_idle(SHORT_FALL + offset - 2)
-        head = cc.header(op, 0, 0, address)
+        head = cc.header(op, 0, 0, 0)
         case.r_word(head, sop=1, expected=head | RSP)
         case.r_word(0, expected=0, mask=FULL & ~cc.STATUS_REFUSED, record=True)
+    return send
+
+
+def refused_request(op, offset):
+    """A commit or lattice access whose status word is taken offset ring_clk edges after R0, while core_ready reads
+    0, so that it is refused."""
+    def send(case):
+        payload = [case.rng.getrandbits(32) for _ in range(4 if op == cc.OP_LATTICE_WRITE else 0)]
+        address = cc.lattice_address(6, 11) if op in (cc.OP_LATTICE_WRITE, cc.OP_LATTICE_READ) else 0
+        case.r_idle(SHORT_FALL + offset - 2 - len(payload))
+        case.r_packet(op, address, payload, refuse=True)
     return send
 
 
@@ -1140,8 +1182,9 @@ def run_resetedges(case):
         case.read(cc.ADDR_ERRORS)
     case.read(base)
 
-    # A commit at frame that a 16-cycle ring reset cancels, with a two-cycle core reset from 9 to 12 ring_clk cycles
-    # into the ring reset: commit_aborted once the ring reset has ended
+    # A commit at frame that a 16-cycle ring reset cancels, with a core reset of 21 clk cycles (19.8 ns, within the
+    # 20 ns for which the report stands) from 9 to 12 ring_clk cycles into the ring reset: commit_aborted once the
+    # ring reset has ended
     for delay in (9, 10, 11, 12):
         case.write(cc.ADDR_ERRORS, 0x7F)
         case.write_fields(lift_gain_fields((3000 + 100 * delay, 5000, 4096), (0, 64, -64), control))
@@ -1157,7 +1200,7 @@ def run_resetedges(case):
         v_run(case, int((fall_ps / 1000 - 3) / CLK_NS))
         case.v_delay(fall_ps)
         case.core_reset()
-        case.v_delay(fall_ps + 20000)
+        v_run(case, 21)
         case.core_release()
         v_run(case, 40)
         released = case.v_mark()
@@ -1189,32 +1232,17 @@ def run_resetedges(case):
     case.v_wait(ready)
     case.read(cc.ADDR_ERRORS)
 
-    # Requests while core_ready reads 0. For each phase, one reset samples STATUS at 1 + phase + 3 k edges after the
-    # fall, and each later reset of the same length and timing sends one commit at once or lattice read whose status
-    # word is taken at one of those edges. Where the read found core_ready 0, the request must be refused.
-    for phase in range(3):
-        length = 2 + phase
-        offsets = [1 + phase + 3 * k for k in range(SHORT_PAIRED)]
-        released = short_core_reset(case, length, status_reads(offsets))
+    # Commits and lattice accesses whose status word is taken at R0 + 4 or R0 + 5 of a short core reset are refused
+    requests = [(op, offset) for op in (cc.OP_COMMIT_AT_FRAME, cc.OP_COMMIT_AT_ONCE, cc.OP_LATTICE_READ,
+                                        cc.OP_LATTICE_WRITE) for offset in SHORT_LOW]
+    for index, (op, offset) in enumerate(requests):
+        released = short_core_reset(case, 2 + index % 3, refused_request(op, offset))
         case.r_wait(released)
         case.wait_settled()
+        case.read(cc.ADDR_ERRORS)
+        case.write(cc.ADDR_ERRORS, 0x7F)
         case.r_wait(case.v_drain())
         ready = case.commit_at_once()
-        for op in (cc.OP_COMMIT_AT_ONCE, cc.OP_LATTICE_READ):
-            for offset in offsets:
-                case.v_wait(ready)
-                released = short_core_reset(case, length, request_at(op, offset), video_after=False)
-
-                # Either answer leaves the core idle, but the active set, lattice_read_valid and ERRORS differ, so
-                # each is made known again.
-                case.r_wait(released)
-                case.pending = None
-                case.r_poll(cc.ADDR_STATUS, SETTLED_MASK, CORE_READY)
-                case.core_ready = True
-                case.lattice_check(6, 11, 0, known=False)
-                case.write(cc.ADDR_ERRORS, 0x7F)
-                ready = case.commit_at_once()
-        case.r_rule(CORE_READY, 0, cc.STATUS_REFUSED, pairs=SHORT_PAIRED)
     case.v_wait(ready)
     v_run(case, 64)
     case.r_wait(case.v_mark())

@@ -263,8 +263,10 @@ module color_corrector_tb;
         end
         if (vid_out_tuser !== 1'b0 || vid_out_tlast !== 1'b0)
           fail($sformatf("vid_out tuser/tlast %b%b while tvalid is low", vid_out_tuser, vid_out_tlast));
-        if (expected_beats.size() != 0 && cycle + 1 - expected_beats[0].taken >= LATENCY)
+        if (expected_beats.size() != 0 && cycle + 1 - expected_beats[0].taken >= LATENCY) begin
           fail($sformatf("beat taken at cycle %0d did not leave", expected_beats[0].taken));
+          void'(expected_beats.pop_front());
+        end
       end
     end
     if (vid_out_tvalid === 1'b1) last_out_data = vid_out_tdata;
@@ -337,31 +339,31 @@ module color_corrector_tb;
   endtask
 
   // Of the recorded words, in the order taken, the first that matches the condition must have every required bit set.
-  // A rule with pairs takes the first pairs words as conditions: each later word k must have the required bits where
-  // word (k - pairs) mod pairs matches.
+  // A rule with a group size takes the words in groups instead: where the first word of a group matches the
+  // condition, every other word of the group must have the required bits.
   task automatic ring_rule(input logic [127:0] entry);
     logic [31:0] condition_mask = entry[95:64];
     logic [31:0] condition = entry[63:32];
     logic [31:0] required = entry[31:0];
-    int pairs = int'(entry[111:96]);
+    int group = int'(entry[111:96]);
     int first = -1;
-    int judged = 0;
-    if (pairs != 0) begin
-      if (samples.size() <= pairs)
-        fail($sformatf("ring program %0d: %0d recorded words, a rule of %0d pairs needs more", ring_pc,
-                       samples.size(), pairs));
-      for (int k = pairs; k < samples.size(); k++)
-        if ((samples[(k - pairs) % pairs] & condition_mask) === condition) begin
-          judged++;
-          if ((samples[k] & required) !== required)
-            fail($sformatf("ring program %0d: recorded word %0d reads %h, lacks bits %h, where word %0d reads %h",
-                           ring_pc, k + 1, samples[k], required, (k - pairs) % pairs + 1,
-                           samples[(k - pairs) % pairs]));
+    int matched = 0;
+    if (group != 0) begin
+      if (samples.size() % group != 0)
+        fail($sformatf("ring program %0d: %0d recorded words do not form groups of %0d", ring_pc, samples.size(),
+                       group));
+      for (int k = 0; k + group <= samples.size(); k += group)
+        if ((samples[k] & condition_mask) === condition) begin
+          matched++;
+          for (int member = k + 1; member < k + group; member++)
+            if ((samples[member] & required) !== required)
+              fail($sformatf("ring program %0d: recorded word %0d reads %h, lacks bits %h, after word %0d read %h",
+                             ring_pc, member + 1, samples[member], required, k + 1, samples[k]));
         end
-      $display("ring program %0d: %0d of %0d words judged against a condition that held", ring_pc, judged,
-               samples.size() - pairs);
-      if (judged == 0 && entry[118])
-        fail($sformatf("ring program %0d: none of %0d conditions matches %h under %h", ring_pc, pairs, condition,
+      $display("ring program %0d: %0d of %0d groups match %h under %h", ring_pc, matched, samples.size() / group,
+               condition, condition_mask);
+      if (matched == 0 && entry[118])
+        fail($sformatf("ring program %0d: no group of %0d words starts with %h under %h", ring_pc, group, condition,
                        condition_mask));
       samples.delete();
       return;
