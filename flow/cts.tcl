@@ -190,7 +190,11 @@ foreach macro $macros {
 # SETUP AND HOLD REPAIR
 set setup_margin [stage_margin cts setup_ps]
 set hold_margin [stage_margin cts hold_ps]
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+if {$cts_setup_failing_only} {
+  repair_timing -setup -few_cells -setup_margin $setup_margin -max_utilization $repair_max_utilization
+} else {
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 global_connect
 

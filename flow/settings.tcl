@@ -51,6 +51,9 @@ set repair_slew_margin 20                     ;# percent of each limit
 set repair_cap_margin 20
 set repair_max_utilization 60                 ;# percent of the core
 set slvt_limit 0.28                           ;# SLVT instances over all instances
+# At 0, the clock tree stage's setup repair works towards its margin and may size every cell at
+# once; at 1 it changes only the cells of failing paths and leaves the margin to global routing.
+set cts_setup_failing_only 0
 # At 0, the global-route stage's setup repair sizes every cell for slack and area, and gives
 # slack back on paths that met; at 1 it changes only the cells of failing paths.
 set grt_setup_failing_only 0

@@ -15,3 +15,10 @@ set core_rows 882
 # extracted wires: 88.7 ps over 187 gates, one of them on ring_clk, and 88.2 ps over the 186 clk
 # gates alone (runs/clock-gate-trace.rst).
 set clock_gate_lead 89                        ;# ps
+
+# REPAIR
+# On the derivative's layout seg16-11 the tree stage's repair kept a pass that sized every cell at
+# once, cut the worst slack from 53.7 to 25.6 ps and moved 14,600 cells to SLVT, above the SLVT
+# limit. Only failing paths are repaired there, and global routing's repair closes the margin
+# (runs/seg16-11.rst).
+set cts_setup_failing_only 1
