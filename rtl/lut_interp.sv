@@ -224,9 +224,11 @@ module lut_interp
 
   // CARRIED BEAT
   // The pass-through pixel and the lattice enable serve the output select, the fractions and index parities the
-  // vertex sort. Index k is the copy in register k.
+  // vertex sort. Index k is the copy in register k. The enable is a packed vector with one bit written in each stage,
+  // so that each copy has the one name enable_carry[k] in the RTL and in the netlist. Some readers flatten an unpacked
+  // array with element 0 as its top bit, while synthesis names the registers by element.
   pix_rgb_t pixel [STAGES-1];
-  logic enable_carry [STAGES-1];
+  logic [STAGES-2:0] enable_carry;
   logic [2:0][9:0] fraction [3];
   logic [2:0] parity [3];
 
@@ -240,15 +242,13 @@ module lut_interp
 
   for (genvar stage = 1; stage < STAGES - 1; stage++) begin : g_carry
     pix_rgb_t pixel_held;
-    logic enable_held;
 
     always_ff @(posedge stage_clk[stage]) begin
       pixel_held <= pixel[stage-1];
-      enable_held <= enable_carry[stage-1];
+      enable_carry[stage] <= enable_carry[stage-1];
     end
 
     assign pixel[stage] = pixel_held;
-    assign enable_carry[stage] = enable_held;
   end
 
   for (genvar stage = 1; stage < 3; stage++) begin : g_sort_carry

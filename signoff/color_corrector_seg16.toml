@@ -46,8 +46,3 @@ reason = "commit and lattice loader handshakes, the core readiness handshake, an
 scheme = "qualified"
 from = ["u_core.u_shadow.*", "u_core.u_loader_ring.*", "u_core.u_loader_core.*", "u_core.u_commit_ring.request_at_once", "u_core.u_commit_core.result_aborted"]
 reason = "shadow registers, lattice words, the at-once flag and the commit result stay unchanged from the request until the acknowledge returns, so the other side loads them only after the synchronized request or acknowledge"
-
-# REGISTER MATCH
-[[retimed]]
-registers = ["u_core.u_lane0.u_lut.*", "u_core.u_lane1.u_lut.*"]
-reason = "the interpolator's carried lattice enable is a register of each g_carry block, which the RTL also names as enable_carry[k]; the register match pairs enable_carry[6] with no netlist register, so the result registers that it selects show as different, while the equivalence checker proves the routed netlist equal to the RTL"
