@@ -66,6 +66,10 @@ signoff-15 (signoff-14.rst)         8c73878    sign-off     slew miss   n/a     
 signoff-16 (signoff-14.rst)         dd12b21    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
 release-7 (release-1.3.rst)         4af3f90    sign-off     +39.4       0          +10.4      n/a      0     n/a         n/a
 release-8 (release-1.3.rst)         4af3f90    sign-off     +37.6       0          +12.8      n/a      0     n/a         n/a
+seg16-11, first (route-14.rst)      e9f1f73    clock tree   SLVT 28.7%  n/a        n/a        n/a      n/a   n/a         169,987
+route-14 (route-14.rst)             98bfb56    GDS, views   +26.5       0          +12.5      0        0     40,390      137,869
+seg16-11 (route-14.rst)             98bfb56    GDS, views   +24.1       0          +14.4      0        0     44,896      171,024
+signoff-17 (signoff-17.rst)         98bfb56    sign-off     +33.9       0          +12.5      n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
@@ -104,3 +108,9 @@ and seg16-10 in metal alone, with the changed nets routed alone (eco1.rst). The 
 so their area and instances are the release layouts'. The flow does not time a change again, so their setup and hold
 are those of their sign-off runs, signoff-14 and signoff-16, at SS and FF, and DRC counts the violations of the route of
 the changed nets.
+
+Release 1.4's layouts are route-14 and seg16-11, both levels laid out again from the RTL of revision 3 on release
+1.2.1's outlines, grids, landings and islands (route-14.rst). The first derivative layout of the new RTL stopped at the
+clock tree stage's SLVT check, and the derivative's tree stage now repairs failing paths only. seg16-11's drop stage
+reads 1.90% on VSS against its 1.8% rule, so its supply decks were not built. signoff-17 is ``make signoff`` of the base
+on commit 98bfb56 from an empty build folder, SIGNOFF PASS with all ten own checks passing (signoff-17.rst).

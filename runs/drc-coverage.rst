@@ -164,6 +164,9 @@ Seed   Run                            Verdict        Markers not judged (rules t
 6      own folder                     PASS, 0        162,519 in 13 rules                           1929
 7      own folder                     PASS, 0        159,993 in 12 rules                           1613
 8      own folder                     PASS, 0        168,645 in 13 rules                           2029
+9      own folder, rebuilt            PASS, 0        164,612 in 12 rules                           4820
+10     own folder, rebuilt            PASS, 0        165,839 in 12 rules                           4851
+11     own folder, rebuilt            PASS, 0        167,911 in 13 rules                           4882
 ====== ============================== ============== ============================================= =======
 
 Derivative, eco1-seg16-10:
@@ -176,10 +179,19 @@ Seed   Run                            Verdict        Markers not judged (rules t
 2      own folder                     PASS, 0        199,695 in 13 rules                           2281
 3      own folder                     PASS, 0        200,511 in 13 rules                           2296
 4      own folder                     PASS, 0        193,853 in 12 rules                           2266
+5      own folder, rebuilt            PASS, 0        199,378 in 13 rules                           5085
+6      own folder, rebuilt            PASS, 0        198,172 in 13 rules                           5171
+7      own folder, rebuilt            PASS, 0        198,134 in 13 rules                           4462
+8      own folder, rebuilt            PASS, 0        196,936 in 13 rules                           4430
+9      own folder, rebuilt            PASS, 0        201,054 in 13 rules                           4465
+10     own folder, rebuilt            PASS, 0        200,165 in 12 rules                           3235
+11     own folder, rebuilt            PASS, 0        199,158 in 13 rules                           3213
 ====== ============================== ============== ============================================= =======
 
-Seeds 9 to 11 of the base and 5 to 11 of the derivative were not drawn on the changed GDS before release: the sign-off
-and release runs took the machine's memory, and a release run that ran beside three draws and CI was stopped by the
-kernel for lack of memory and ran again. Every draw that ran found no judged marker. The change moves the wires of 22
-and 23 nets within the ring's logic, and the windows that hold those nets are not known, since the report names no
-window, so the draws that ran are not taken to cover them. This stays open.
+Seeds 9 to 11 of the base and 5 to 11 of the derivative were drawn after release, on a replaced machine, in a clone of
+commit 442e89d whose build folder started empty. ``make final`` rebuilt release 1.2.1's final DEFs with their recorded
+hashes, and ``make -o final eco1-layout`` made the change again on each level: the changed DEFs have SHA-256
+96062ad5... and 7a9087e2..., as in runs/eco1.rst, and the GDS files b101587d... and a1355521... raw and 5f775b24...
+and 48de2a60... with their dates masked, the masked hashes of the release. The draws ran two or three side by side,
+beside layout and sign-off runs of release 1.4, which is why they took longer. Each changed GDS has now passed eleven
+draws with no judged marker, as each release 1.2.1 GDS did.

@@ -270,7 +270,7 @@ utilization                    53.9%              53.9%              53.0%      
 RC: wire capacitance           -0.1%              -0.1%              -1.2%              -1.3%
 RC: slack at worst             -14.8 ps           -14.8 ps           -13.9 ps           -13.8 ps
 stage margins, most optimistic -0.4 ps (place)    -0.4 ps (place)    +2.6 ps (place)    +2.6 ps (place)
-DRC draws                      11 of 11 pass      8 of 11, pass      11 of 11 pass      4 of 11, pass
+DRC draws                      11 of 11 pass      11 of 11 pass      11 of 11 pass      11 of 11 pass
 ============================== ================== ================== ================== ==================
 
 Not checked

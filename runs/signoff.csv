@@ -1,21 +1,21 @@
 name,figure,value
 color_corrector,bench_latency_cycles,39
 color_corrector,bench_pixels_per_cycle,2
-color_corrector,cell_area_um2,17771.5
+color_corrector,cell_area_um2,17680
 color_corrector,core_area_um2,75143.8
 color_corrector,die_area_um2,76357
-color_corrector,excepted_endpoints,19376
+color_corrector,excepted_endpoints,19388
 color_corrector,exceptions,16
-color_corrector,hold_slack_ns,0.01099
+color_corrector,hold_slack_ns,0.012466
 color_corrector,latency_spread_cycles,0
 color_corrector,max_delays_ns,0.941
 color_corrector,period_ns,0.941
-color_corrector,power_mw,101.092
-color_corrector,setup_slack_ns,0.039436
-color_corrector,synth_cells,104271
+color_corrector,power_mw,100.716
+color_corrector,setup_slack_ns,0.033881
+color_corrector,synth_cells,104738
 color_corrector,throughput_gpixels_per_s,2.1254
-color_corrector,timed_endpoints,82180
-color_corrector,wire_length_um,952062
+color_corrector,timed_endpoints,82232
+color_corrector,wire_length_um,952407
 color_corrector_eco1,bench_latency_cycles,39
 color_corrector_eco1,bench_pixels_per_cycle,2
 color_corrector_eco1,cell_area_um2,17771.5
