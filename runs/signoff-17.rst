@@ -1,5 +1,5 @@
 Sign-off of release 1.4: signoff-17 and signoff-18
-=================================================
+==================================================
 
 ``make signoff`` (signoff-17, the base) and ``make LEVEL=color_corrector_seg16 signoff`` (signoff-18, the derivative)
 ran one after the other in a fresh clone of commit 98bfb56, on the layouts route-14 and seg16-11 that the same clone
