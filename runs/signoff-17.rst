@@ -23,9 +23,11 @@ Notes that qualify the verdict, as printed::
     note: the deck ran on 157 of the die's 782 windows; --seed draws others
     note: 166295 markers lie in 13 rules that stock blocks break too, and are not judged
 
-The rtl check paired every register. With the old entry, which took both interpolators off the proof, the same check
-on release 1.3 also relied on random cycles for every compare point inside them; 2,667 of 60,158 points, in the gamma
-evaluators' wide products, now rest on random cycles. The surviving mutant is the one that tb/README.rst lists.
+The rtl check paired every register with no entry. 2,667 of 60,158 compare points rest on random cycles, registers
+whose next state the proof leaves undecided: the gamma evaluators' wide products and the interpolators' last sums.
+Trial runs of the check alone, with the old entry, with an entry narrowed to the carried enables and with none, left
+the same kind and nearly the same number of points on random cycles (runs/register-match.rst). The surviving mutant is
+the one that tb/README.rst lists.
 
 Own checks::
 
