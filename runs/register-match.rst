@@ -66,9 +66,8 @@ does not say why.
 Not checked
 -----------
 
-- No whole sign-off ran on these layouts. The mutant draw reads each expression's text, so the edited lines of
-  lut_interp.sv can move it.
-- The bench ran on the changed RTL with all ten base runs passing, both in the four-state simulator and in Verilator.
-  It was given ``+cases=tests/cases/``, because its default folder, build/eco1/tests/cases/, is written by no target
-  since ff0ba9d. The sign-off's bench check passes no such argument and was not run.
+- No whole sign-off ran on these scratch layouts. Release 1.4's layouts carry the change, and signoff-17 passed on the
+  base with every check, the rtl check and the mutants among them (runs/signoff-17.rst).
+- The bench on ff0ba9d+ was given ``+cases=tests/cases/``, because at ff0ba9d its default folder was still the change
+  eco1's copy; commit 362cae5 points it at tests/cases/ again.
 - The derivative ran neither with the wide entry nor without an entry on its older RTL.
