@@ -57,5 +57,43 @@ lines, branches                99.6%, 99.7%       99.6%, 99.7%
 signoff-18, derivative
 ----------------------
 
-The derivative's run started when signoff-17 had ended, in the same clone. It had not finished when this record was
-written, so its verdict is not given here.
+The derivative's run started when signoff-17 had ended, in the same clone. It had not ended when this record was
+written, so it has no verdict here, and its own checks had not run. Of the 24 checks that had ended, 23 passed and
+design failed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 95 s
+    FAIL  design       13 of 14 items passed, 108 s
+    PASS  bench        17 of 17 items passed, 117 s
+    PASS  structure    6 of 6 items passed, 183 s
+    PASS  placement    4 of 4 items passed, 212 s
+    PASS  coverage     3 of 3 items passed, 213 s
+    PASS  grid         7 of 7 items passed, 304 s
+    PASS  crossings    5 of 5 items passed, 503 s
+    PASS  equiv        6 of 6 items passed, 612 s
+    PASS  macros       7 of 7 items passed, 846 s
+    PASS  lvs          7 of 7 items passed, 1163 s
+    PASS  electrical   13 of 13 items passed, 1552 s
+    PASS  parasitics   3 of 3 items passed, 1555 s
+    PASS  slack        36 of 36 items passed, 1564 s
+    PASS  corners      11 of 11 items passed, 1565 s
+    PASS  power        4 of 4 items passed, 1679 s
+    PASS  rtl          7 of 7 items passed, 2758 s
+    PASS  exceptions   3 of 3 items passed, 2926 s
+    PASS  clocks       16 of 16 items passed, 2929 s
+    PASS  sdc          23 of 23 items passed, 2929 s
+    PASS  constrained  19 of 19 items passed, 2929 s
+    PASS  gatesim      26 of 26 items passed, 2931 s
+    PASS  ir           2 of 2 items passed, 3047 s
+
+The design check failed on one item::
+
+    fail bench/runs: 13 runs (at most 12)
+
+The command allows a level at most 12 bench runs, and ``resetedges`` is the derivative's thirteenth (the base has
+11). Every run passes, but the run ends with SIGNOFF FAIL and the derivative is not signed off. The row
+``color_corrector_seg16:design:bench/runs`` in signoff/pending lists it until ``resetedges`` is folded into an
+existing run; with the row, the design check reads OPEN and exits 0, which CI's source checks need.
+
+Its timing reports read setup +34.2 ps at SS and hold +11.5 ps at FF in both modes, and its drop check 0.47% on each
+rail at its workload. The rtl, routing, mutants, drc and goals checks were still running.
