@@ -72,8 +72,7 @@
       "+test=ring",
       "+test=units",
       "+test=aborts",
-      "+test=startmove",
-      "+test=resetedges"
+      "+test=startmove"
     ]
   },
   "spec": "doc/plan.rst",

@@ -74,7 +74,6 @@
       "+test=units",
       "+test=aborts",
       "+test=startmove",
-      "+test=resetedges",
       "+test=seg8load",
       "+test=probes +core_period_ns=1.6"
     ],

@@ -368,7 +368,7 @@ scripts, patches and CI steps named below run at commit 442e89d.
 Review of the reset edges
 -------------------------
 
-Cases RE-1 to RE-6 concern release 1.4, which repairs the RTL of both levels at the edges of each reset and lays both
+Cases RE-1 to RE-5 concern release 1.4, which repairs the RTL of both levels at the edges of each reset and lays both
 out again (doc/interface.rst, sections Resets and Revisions, and doc/plan.rst, section Clocks, resets and modes).
 
 .. list-table::
@@ -385,7 +385,7 @@ out again (doc/interface.rst, sections Resets and Revisions, and doc/plan.rst, s
        ``vid_out_tdata`` takes the beat of the last stage, which never leaves with ``vid_out_tvalid`` high.
      - medium
      - The output register's clock gate is enabled only out of reset.
-     - ``resetedges`` (core resets of 2, 3 and 4 cycles with a beat at every edge); every run now judges
+     - ``resets`` (core resets of 2, 3 and 4 cycles with a beat at every edge); every run now judges
        ``vid_out_tdata`` from A0 + 2
    * - RE-2
      - A write packet whose payload word arrives at the first edge of a ring reset writes a segment table, which has no
@@ -394,7 +394,7 @@ out again (doc/interface.rst, sections Resets and Revisions, and doc/plan.rst, s
      - The ring node's word classes are qualified by the synchronized ring reset, and the reset clears ERRORS with
        priority. Table strobes, the lattice write and the loader's registers take nothing at the first edge of a core
        reset either.
-     - ``resetedges`` (0x1019 keeps 0x1111 with the payload at A0 + 2 and takes a payload at A0 + 1; headers with OP 6,
+     - ``resets`` (0x1019 keeps 0x1111 with the payload at A0 + 2 and takes a payload at A0 + 1; headers with OP 6,
        OP 4 and LEN 5, OP 7 and a stray payload at E0 and E0 + 1 leave ERRORS 0)
    * - RE-3
      - A commit at frame cancelled by a 16-cycle ring reset, then a 20 ns core reset 9 to 12 cycles into it: the abort
@@ -402,7 +402,7 @@ out again (doc/interface.rst, sections Resets and Revisions, and doc/plan.rst, s
      - medium
      - The report is kept until both domains have been in reset for five consecutive ``ring_clk`` cycles, which a
        power-up always gives and a core reset of 20 ns never does.
-     - ``resetedges`` (ERRORS reads 0x08 after four such resets, and 0 after power-up); power-up from random flop
+     - ``resets`` (ERRORS reads 0x08 after four such resets, and 0 after power-up); power-up from random flop
        states in the four-state simulator (``make sim``)
    * - RE-4
      - A core reset of 2 to 4 ``clk`` cycles can fall between two ``ring_clk`` edges, so STATUS.core_ready never reads
@@ -410,7 +410,7 @@ out again (doc/interface.rst, sections Resets and Revisions, and doc/plan.rst, s
      - high
      - core_ready is held low by a four-phase handshake until the ring has seen it, for at least six ``ring_clk``
        cycles.
-     - ``resetedges`` (24 short resets with STATUS read every third cycle at a random phase, commits and lattice
+     - ``resets`` (24 short resets with STATUS read every third cycle at a random phase, commits and lattice
        accesses refused at R0 + 4 and R0 + 5); ``aborts`` (an at-once commit onto a waiting commit at frame just after
        a short core reset still loads)
    * - RE-5
@@ -420,6 +420,6 @@ out again (doc/interface.rst, sections Resets and Revisions, and doc/plan.rst, s
      - low
      - The interface bounds it: the report survives a core reset of at most 20 ns and is cleared by one of 60 ns or
        more. Both domains in reset are counted by a shift register, so the four-state power-up resolves.
-     - doc/interface.rst, section ERRORS; ``resetedges`` and the four-state runs of ``ring``, ``lattice`` and
-       ``resetedges``
+     - doc/interface.rst, section ERRORS; ``resets`` and the four-state runs of ``ring``, ``lattice`` and
+       ``resets``
 

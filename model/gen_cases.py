@@ -951,7 +951,10 @@ def run_aborts(case):
 
 
 def run_resets(case):
+    # The bench judges the outputs at every edge of each reset in this run (see RESET EDGES below)
+    case.edges_judged = True
     case.start()
+    case.read(cc.ADDR_ERRORS)
     control = ALL_BYPASSED & ~LIFT_BYPASS & ~RANGE_BYPASS
     case.write_fields(lift_gain_fields((5500, 3000, 4096), (200, -100, 50), control))
     case.write(cc.ADDR_CLIP_LO, [64, 3900])
@@ -1045,6 +1048,8 @@ def run_resets(case):
     settled = case.r_mark()
     case.v_wait(settled)
     case.v_frame(case.random_pixels(64), 32)
+    case.r_wait(case.v_drain())
+    reset_edges(case)
 
 
 # RESET EDGES
@@ -1122,11 +1127,9 @@ def refused_request(op, offset):
     return send
 
 
-def run_resetedges(case):
-    case.edges_judged = True
-    case.start()
+def reset_edges(case):
+    """The second part of the resets run, with video idle and every reset ended."""
     control = ALL_BYPASSED & ~LIFT_BYPASS
-    case.read(cc.ADDR_ERRORS)
 
     # Core resets of 4, 2 and 3 cycles with a beat taken at every edge: vid_out_tdata keeps the beat that left at A0 + 1
     case.write_fields(lift_gain_fields((5200, 3100, 4600), (150, -80, 40), control))
@@ -1940,7 +1943,6 @@ RUNS = {
     'units': (run_units, 8),
     'aborts': (run_aborts, 9),
     'startmove': (run_startmove, 11),
-    'resetedges': (run_resetedges, 13),
 }
 
 # Runs of the 16-segment level alone
