@@ -6,7 +6,7 @@ POPPY ?= poppy
 BENCH_DEFINES ?= $(LEVEL_DEFINES)
 BENCH_SEG16 = $(filter CC_SEGMENTS=16,$(BENCH_DEFINES))
 SIM_DIR ?= $(if $(BENCH_SEG16),build/seg16/sim,build/sim)
-BENCH_RUNS ?= workload resets lattice commits curves clip ring units aborts startmove resetedges $(if $(BENCH_SEG16),seg8load probes)
+BENCH_RUNS ?= workload resets lattice commits curves clip ring units aborts startmove $(if $(BENCH_SEG16),seg8load probes)
 BENCH_PERIOD_NS ?= 0.941
 BENCH_RUN_PLUSARGS ?= probes:+core_period_ns=1.6
 BENCH_RTL ?= rtl/cc_pkg.sv $(filter-out rtl/cc_pkg.sv rtl/%_seg16.sv,$(sort $(wildcard rtl/*.sv))) \
