@@ -71,6 +71,8 @@ route-14 (route-14.rst)             98bfb56    GDS, views   +26.5       0       
 seg16-11 (route-14.rst)             98bfb56    GDS, views   +24.1       0          +14.4      0        0     44,896      171,024
 signoff-17 (signoff-17.rst)         98bfb56    sign-off     +33.9       0          +12.5      n/a      0     n/a         n/a
 signoff-18 (signoff-17.rst)         98bfb56    design fail  +34.2       0          +11.5      n/a      n/a   n/a         n/a
+signoff-19 (signoff-19.rst)         f773f15    sign-off     +34.2       0          +11.5      n/a      0     n/a         n/a
+signoff-20 (signoff-19.rst)         f773f15    sign-off     +33.9       0          +12.5      n/a      0     n/a         n/a
 =================================== ========== ============ =========== ========== ========== ======== ===== =========== ==========
 
 Synthesis reports its own slack without wires, which was far from the placed figure, so the table leaves it out. From
@@ -116,4 +118,6 @@ clock tree stage's SLVT check, and the derivative's tree stage now repairs faili
 reads 1.90% on VSS against its 1.8% rule, so its supply decks were not built. signoff-17 is ``make signoff`` of the base
 on commit 98bfb56 from an empty build folder, SIGNOFF PASS with all ten own checks passing (signoff-17.rst).
 signoff-18, the derivative's, fails the design check on its 13 bench runs against the command's 12; its figures are
-from its reports, since it had not ended when recorded.
+from its reports, since it had not ended when recorded. After the reset-edge checks joined the resets run (commit e84e88a), signoff-19
+and signoff-20 signed off the derivative and the base on the same layouts in the same clone, brought to commit
+f773f15, both SIGNOFF PASS with all ten own checks passing (signoff-19.rst).

@@ -66,8 +66,10 @@ does not say why.
 Not checked
 -----------
 
-- No whole sign-off ran on these scratch layouts. Release 1.4's layouts carry the change, and signoff-17 passed on the
-  base with every check, the rtl check and the mutants among them (runs/signoff-17.rst).
+- No whole sign-off ran on these scratch layouts. Release 1.4's layouts carry the change, and signoff-17 and
+  signoff-20 passed on the base and signoff-19 on the derivative with every check, the rtl check and the mutants among
+  them (runs/signoff-17.rst, runs/signoff-19.rst). The derivative's rtl check left 2,694 of 79,202 points on random
+  cycles.
 - The bench on ff0ba9d+ was given ``+cases=tests/cases/``, because at ff0ba9d its default folder was still the change
   eco1's copy; commit 362cae5 points it at tests/cases/ again.
 - The derivative ran neither with the wide entry nor without an entry on its older RTL.

@@ -35,21 +35,21 @@ color_corrector_eco1,timed_endpoints,82180
 color_corrector_eco1,wire_length_um,952221
 color_corrector_seg16,bench_latency_cycles,39
 color_corrector_seg16,bench_pixels_per_cycle,2
-color_corrector_seg16,cell_area_um2,22313.7
+color_corrector_seg16,cell_area_um2,22312.8
 color_corrector_seg16,core_area_um2,85078.8
 color_corrector_seg16,die_area_um2,86369.6
-color_corrector_seg16,excepted_endpoints,32048
+color_corrector_seg16,excepted_endpoints,32060
 color_corrector_seg16,exceptions,16
-color_corrector_seg16,hold_slack_ns,0.012826
+color_corrector_seg16,hold_slack_ns,0.011461
 color_corrector_seg16,latency_spread_cycles,0
 color_corrector_seg16,max_delays_ns,0.941
 color_corrector_seg16,period_ns,0.941
-color_corrector_seg16,power_mw,98.5026
-color_corrector_seg16,setup_slack_ns,0.037641
-color_corrector_seg16,synth_cells,127487
+color_corrector_seg16,power_mw,98.2822
+color_corrector_seg16,setup_slack_ns,0.034249
+color_corrector_seg16,synth_cells,127365
 color_corrector_seg16,throughput_gpixels_per_s,2.1254
-color_corrector_seg16,timed_endpoints,107956
-color_corrector_seg16,wire_length_um,1.24855e+06
+color_corrector_seg16,timed_endpoints,108008
+color_corrector_seg16,wire_length_um,1.25923e+06
 color_corrector_seg16_eco1,bench_latency_cycles,39
 color_corrector_seg16_eco1,bench_pixels_per_cycle,2
 color_corrector_seg16_eco1,cell_area_um2,22313.7
