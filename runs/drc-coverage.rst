@@ -195,3 +195,51 @@ hashes, and ``make -o final eco1-layout`` made the change again on each level: t
 and 48de2a60... with their dates masked, the masked hashes of the release. The draws ran two or three side by side,
 beside layout and sign-off runs of release 1.4, which is why they took longer. Each changed GDS has now passed eleven
 draws with no judged marker, as each release 1.2.1 GDS did.
+
+Release 1.4
+-----------
+
+The GDS of release 1.4's layouts, route-14 (SHA-256 7ef11eb1...) and seg16-11 (63f3ca0b...), got the same draws,
+``make drc-draws`` with ``DRC_PARALLEL`` 3 (base) and 5 (derivative), in the clone of signoff-19 and signoff-20 on the
+GDS that those runs judged. The base's draws ran beside signoff-19 and signoff-20, three at a time, and the
+derivative's after signoff-20, five at a time beside the base's last draw.
+
+Base, route-14:
+
+====== ============================== ============== ============================================= =======
+Seed   Run                            Verdict        Markers not judged (rules that stock blocks   Seconds
+                                                     break too)
+====== ============================== ============== ============================================= =======
+1      signoff-17 and signoff-20      PASS, 0        166,295 in 13 rules                           n/a
+2      own folder                     PASS, 0        167,178 in 12 rules                           3075
+3      own folder                     PASS, 0        163,735 in 12 rules                           3031
+4      own folder                     PASS, 0        168,901 in 13 rules                           3108
+5      own folder                     PASS, 0        169,973 in 13 rules                           3772
+6      own folder                     PASS, 0        165,163 in 12 rules                           3740
+7      own folder                     PASS, 0        162,416 in 14 rules                           3652
+8      own folder                     PASS, 0        170,020 in 13 rules                           3680
+9      own folder                     PASS, 0        165,601 in 13 rules                           3610
+10     own folder                     PASS, 0        168,218 in 12 rules                           3701
+11     own folder                     PASS, 0        171,466 in 14 rules                           4031
+====== ============================== ============== ============================================= =======
+
+Derivative, seg16-11:
+
+====== ============================== ============== ============================================= =======
+Seed   Run                            Verdict        Markers not judged (rules that stock blocks   Seconds
+                                                     break too)
+====== ============================== ============== ============================================= =======
+1      signoff-19                     PASS, 0        197,658 in 13 rules                           n/a
+2      own folder                     PASS, 0        198,464 in 13 rules                           4920
+3      own folder                     PASS, 0        199,280 in 13 rules                           4888
+4      own folder                     PASS, 0        194,973 in 13 rules                           4784
+5      own folder                     PASS, 0        197,358 in 13 rules                           4883
+6      own folder                     PASS, 0        200,386 in 13 rules                           4898
+7-11   own folder                     not finished   n/a                                           n/a
+====== ============================== ============== ============================================= =======
+
+A base draw checks 157 of 782 windows and a derivative draw 180 of 900. Seed 1 ran inside the whole sign-off runs,
+whose report gives no time of the drc check alone. The derivative's draws 2 to 6 took longer than the base's because
+five ran at once beside the base's last, on more threads than the machine has cores. Its draws 7 to 11 were still
+running when this record was written and have no verdict; they are not counted. The base's GDS had the same SHA-256
+after its draws as before. On release 1.4 the base's GDS has passed eleven draws and the derivative's six.
