@@ -235,11 +235,14 @@ Seed   Run                            Verdict        Markers not judged (rules t
 4      own folder                     PASS, 0        194,973 in 13 rules                           4784
 5      own folder                     PASS, 0        197,358 in 13 rules                           4883
 6      own folder                     PASS, 0        200,386 in 13 rules                           4898
-7-11   own folder                     not finished   n/a                                           n/a
+7      own folder                     PASS, 0        198,223 in 13 rules                           4718
+8      own folder                     PASS, 0        198,041 in 13 rules                           4566
+9      own folder                     PASS, 0        199,806 in 13 rules                           4684
+10     own folder                     PASS, 0        202,954 in 13 rules                           4714
+11     own folder                     PASS, 0        199,142 in 13 rules                           4664
 ====== ============================== ============== ============================================= =======
 
 A base draw checks 157 of 782 windows and a derivative draw 180 of 900. Seed 1 ran inside the whole sign-off runs,
 whose report gives no time of the drc check alone. The derivative's draws 2 to 6 took longer than the base's because
-five ran at once beside the base's last, on more threads than the machine has cores. Its draws 7 to 11 were still
-running when this record was written and have no verdict; they are not counted. The base's GDS had the same SHA-256
-after its draws as before. On release 1.4 the base's GDS has passed eleven draws and the derivative's six.
+five ran at once beside the base's last, on more threads than the machine has cores. Each GDS had the same SHA-256
+after its draws as before. On release 1.4 each level's GDS has passed eleven draws with no judged marker.
