@@ -302,10 +302,10 @@ Core reset alone (``rst_n``):
   reset until beats taken after the reset have crossed the pipeline;
 - every active register returns to its reset value (every unit bypassed, lattice disabled, the default values of the
   register map); the active segment tables keep their contents, unused while their units are bypassed;
-- STATUS.core_ready falls within 3 ``ring_clk`` cycles of the reset's assertion and reads 1 again 5 to 12 ``ring_clk``
-  cycles after ``rst_n`` rises, and for at least 6 ``ring_clk`` cycles after any core reset, however short, because a
-  handshake with the ring holds it at 0 until the ring has seen it. The ring refuses commits and lattice accesses until
-  it reads 1 again;
+- STATUS.core_ready falls within 3 ``ring_clk`` cycles of the reset's assertion. Once it has fallen it reads 0 for at
+  least 6 ``ring_clk`` cycles, however short the reset, and a core reset while it reads 0 only prolongs that. It reads
+  1 again 5 to 12 ``ring_clk`` cycles after ``rst_n`` last rises, because a handshake with the ring holds it at 0 until
+  the ring has seen the reset. The ring refuses commits and lattice accesses until it reads 1 again;
 - a commit pending at the core reset ends without loading once the core is out of reset: commit_aborted is set and
   commit_pending clears. An at-once commit that was accepted onto a pending commit is not lost with it: when the
   aborted handshake has returned, the ring requests it again and every stage loads at once. commit_pending stays set,
@@ -384,8 +384,8 @@ the ID and CONFIG values and the number of segment registers are all that differ
 =========================== ======== ============ ========
 Level                       Segments ID           CONFIG
 =========================== ======== ============ ========
-``color_corrector``         8        0x4343_0002  0x2708
-``color_corrector_seg16``   16       0x4343_1002  0x2710
+``color_corrector``         8        0x4343_0003  0x2708
+``color_corrector_seg16``   16       0x4343_1003  0x2710
 =========================== ======== ============ ========
 
 ID holds 0x4343 in bits [31:16], the variant in [15:8] (0x00 for 8 segments, 0x10 for 16) and the revision in [7:0],

@@ -20,5 +20,5 @@ set clock_gate_lead 89                        ;# ps
 # On the derivative's layout seg16-11 the tree stage's repair kept a pass that sized every cell at
 # once, cut the worst slack from 53.7 to 25.6 ps and moved 14,600 cells to SLVT, above the SLVT
 # limit. Only failing paths are repaired there, and global routing's repair closes the margin
-# (runs/seg16-11.rst).
+# (runs/route-14.rst).
 set cts_setup_failing_only 1
