@@ -236,8 +236,11 @@ set and the shadow registers are frozen: writes to them, CONTROL included, are r
 refused", and set ERRORS.write_refused. Writes to ERRORS are taken (see "Register map"). The request reaches the core
 within 4 ``clk`` cycles. A start-of-frame beat taken at ``vid_in`` at
 least 10 ``clk`` cycles after the ``ring_clk`` edge that took the status word is the one that loads a commit at frame;
-an earlier one may or may not. The core acknowledges once the start-of-frame beat has left the last stage, and
-commit_pending clears within 6 ``ring_clk`` cycles of that.
+an earlier one may or may not. The core acknowledges once the start-of-frame beat has left the last stage, at the
+``clk`` edge that takes it from ``vid_out``, and commit_pending clears within 6 ``ring_clk`` cycles of that. A core
+reset whose domain is in reset at that edge, or at an earlier edge while the commit is pending, comes before the
+acknowledge and aborts the commit; one whose domain is in reset only from the next edge on comes after it, and the
+commit completes (see "Resets").
 
 =========================== =============================== ==========================================================
 Commit packet               State                           Outcome

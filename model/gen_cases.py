@@ -892,6 +892,39 @@ def run_commits(case):
         case.v_wait(after)
         case.v_frame(case.random_pixels(64), 32)
 
+    # Core reset against the edge that hands a commit's start-of-frame beat out at vid_out. The core acknowledges a
+    # commit at frame once that beat has left the last stage, which it does at that edge. A core in reset from that
+    # edge, or from the one before, has not acknowledged, so the commit is aborted; a core in reset from the edge after
+    # has acknowledged, and the commit completes. The beat is taken at edge T; the core is in reset from T + first.
+    for first, completes in ((cc.LATENCY - 1, False), (cc.LATENCY, False), (cc.LATENCY + 1, True)):
+        case.r_wait(case.v_drain())
+        case.write_fields(lift_gain_fields((2000 + 100 * first, 4096, 5000), (0, first, 0), control))
+        case.r_packet(cc.OP_COMMIT_AT_FRAME, 0)
+        armed = case.r_mark()
+        case.v_wait(armed)
+        case.v_idle(COMMIT_LEAD)
+        if completes:
+            case.load()
+        case.v_frame(case.random_pixels(64), 32)
+        # Edges T + 1 to A0 - 1, where A0 = T + first - 2 is the first edge that samples rst_n low
+        case.v_idle(first - 2 - 32)
+        case.core_reset()
+        case.v_idle(30)
+        case.core_release()
+        case.v_idle(10)
+        released = case.v_mark()
+        case.r_wait(released)
+        case.pending = None
+        case.wait_settled()
+        if not completes:
+            case.error('commit_aborted')
+        case.read(cc.ADDR_ERRORS)
+        case.write(cc.ADDR_ERRORS, 0x7F)
+        after = case.r_mark()
+        case.v_wait(after)
+        case.v_idle(12)
+        case.v_frame(case.random_pixels(64), 32)
+
 
 def run_aborts(case):
     case.start()
@@ -1374,6 +1407,17 @@ def run_lattice(case):
         case.read(cc.ADDR_ERRORS, masks=[FULL & ~ERROR['lattice_dropped']])
         case.write(cc.ADDR_ERRORS, 0x7F)
         case.lattice_check(*word, lane)
+
+    # Lattice writes with idle cycles between every two of their words, the last payload word and the status word
+    # included, while ring_in_data carries other values. Each new word differs from the old one in every payload word,
+    # and reads back from both lanes.
+    for gap, (klass, word_index) in zip((1, 3), words[5:7]):
+        flips = sum((case.rng.getrandbits(32) | 1) << 32 * k for k in range(4)) & cc.LATTICE_WORD_MASK
+        case.lattice.set_word(klass, word_index, case.lattice.word(klass, word_index) ^ flips)
+        case.lattice_write(klass, word_index, gap=gap)
+        for lane in (0, 1):
+            case.lattice_check(klass, word_index, lane)
+    case.read(cc.ADDR_ERRORS)
 
 
 def run_curves(case):
