@@ -576,7 +576,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 TEST_PYTHON := /usr/bin/python3
 CI_THREADS := 7
 CI_LEVELS := color_corrector color_corrector_seg16
-CI_STEPS := ci-signoff ci-flow check-floorplan check-floorplan-unchained ci-early ci-spares \
+CI_STEPS := ci-signoff bench-faults ci-flow check-floorplan check-floorplan-unchained ci-early ci-spares \
   $(if $(LEVEL_SUFFIX),,ci-model)
 
 .PHONY: ci ci-level ci-signoff ci-model ci-early ci-spares
@@ -590,7 +590,7 @@ ci:
 	@failed=$$(cat build/ci/*.log | grep -c '^ci: .* FAILED in'); \
 	passed=$$(cat build/ci/*.log | grep -c '^ci: .* passed in'); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(CI_LEVELS)) * 6 + 1 )) ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(CI_LEVELS)) * 7 + 1 )) ]
 
 ci-level:
 	@for step in $(CI_STEPS); do \

@@ -19,7 +19,7 @@ BENCH_BIN = $(BENCH_DIR)/color_corrector_tb
 PYTHON ?= python3
 VERILATOR ?= verilator
 
-.PHONY: bench bench-build cases
+.PHONY: bench bench-build bench-faults cases
 
 bench-build: $(BENCH_BIN)
 
@@ -49,6 +49,10 @@ bench: $(BENCH_BIN)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Each one-line RTL fault of tests/rtl_faults/bench.tsv, on a copy of rtl/, must fail the run that the table names.
+bench-faults:
+	scripts/bench_faults.sh tests/rtl_faults/bench.tsv $(BENCH_DIR)/faults "$(BENCH_DEFINES)"
 
 cases:
 	$(PYTHON) model/gen_cases.py
